@@ -57,9 +57,9 @@ export SCAN_CHAINS = core_clk:8 hclk:1:16
 export SCAN_SYNC_FIRST_STAGE = *stage1*
 
 # CLOCK TREE
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_macros.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_attach_macros.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export LSW_SDC = $(SDC_FILE)

@@ -67,3 +67,15 @@ foreach {x order} [list $west_x {ingress 3 egress 3 ingress 1 egress 1} \
     set y [expr {$y - $gap}]
   }
 }
+
+# PIN EDGE
+# The register files' own grid straps end at their outer supply bars, so M5 above the
+# first and last pins lay free, and the router dropped onto those pins from M5 and touched
+# the supply bars beside them. An M5 blockage over each pin edge keeps the access on M4.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [$tech findLayer M5] \
+    [$box xMin] [$box yMin] [expr {[$box xMin] + [ord::microns_to_dbu 0.12]}] [$box yMax]
+}

@@ -17,6 +17,29 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
+# Only one core strap pair crossed each register file, and its few cuts to M6 carried the
+# whole macro (1.65% of drop). The macro grid replaces the core straps over each macro with
+# a pair every 1.35 um, whose first power strap covers the pin edge as the core strap did.
+# Its halo is zero, so the core straps beside the macro stay and the rails keep their vias.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {0 0 0 0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.06 \
+  -starts_with POWER -number_of_straps 6
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+# REGISTER FILE FLANKS
+# The rows west of each register file column end 3.3 um past the last core pair, and the
+# buffers at the pin edge there saw the largest drop (0.59% on VSS). One more pair over the
+# last sites of those rows feeds them from both ends.
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set columns {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+  lappend columns [ord::dbu_to_microns [[$inst getBBox] xMin]]
+}
+foreach column [lsort -unique -real $columns] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 100.0 \
+    -offset [expr {$column - 2.5 - $core_left}] -starts_with GROUND -number_of_straps 1
+}

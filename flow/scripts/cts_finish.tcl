@@ -1,5 +1,5 @@
 # REGISTER FILE CLOCKS
-# Each detached pin joins the leaf net of the nearest flop that hangs below its former
+# Each register file joins the tree beside the nearest flop that hangs below its former
 # net, so the register files are clocked with the registers around them.
 set block [ord::get_db_block]
 
@@ -28,22 +28,25 @@ foreach inst [$block getInsts] {
   dict lappend leaves [[tree_root $leaf] getName] [list $leaf {*}[$clock_pin getAvgXY]]
 }
 
-# A register file clock pin loads a leaf like some forty flops, so each register file gets
-# a leaf of its own where one is free, and that leaf's buffer is the strongest of the tree.
-set strongest [lindex $::env(CTS_BUF_LIST) end]
-set taken {}
-set chosen {}
+# Two register file clock pins load a leaf like a hundred flops, which broke the clock
+# slew limit on five leaves. So each register file gets a buffer of its own, fed from the
+# net above the nearest leaf buffer, which puts it at the depth of that leaf's flops.
+set macro_buffer BUFx12_ASAP7_75t_L
+set pins_of {}
 foreach item $::detached_clock_pins {
   lassign $item inst_name pin root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin]
+  dict lappend pins_of $inst_name $pin
+  dict set root_of $inst_name $root_name
+}
+set taken {}
+dict for {inst_name pins} $pins_of {
+  set root_name [dict get $root_of $inst_name]
   if {![dict exists $leaves $root_name]} {
-    error "no register below $root_name for $inst_name/$pin"
+    error "no register below $root_name for $inst_name"
   }
-  if {[dict exists $chosen $inst_name]} {
-    $iterm connect [dict get $chosen $inst_name]
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+
   set best ""
   set best_cost 0
   foreach candidate [dict get $leaves $root_name] {
@@ -57,19 +60,26 @@ foreach item $::detached_clock_pins {
       set best_cost $cost
     }
   }
-  $iterm connect $best
   lappend taken [$best getName]
-  dict set chosen $inst_name $best
 
+  set feed $best
   foreach driver [$best getITerms] {
     if {![$driver isOutputSignal]} continue
-    set buffer [$driver getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      replace_cell [$buffer getName] $strongest
+    set leaf_buffer [$driver getInst]
+    if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      set feed [[$leaf_buffer findITerm A] getNet]
     }
   }
+  foreach pin $pins { [$inst findITerm $pin] connect $feed }
+
+  set location [list [expr {[ord::dbu_to_microns $x] - 2.0}] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell $macro_buffer -location $location \
+    -load_pins [lmap pin $pins { get_pins "$inst_name/$pin" }] \
+    -buffer_name regfile_clkbuf -net_name regfile_clk]
+  [[sta::sta_to_db_pin [get_pins "$inst_name/[lindex $pins 0]"]] getNet] setSigType CLOCK
 }
-puts "clock tree: [llength $::detached_clock_pins] register file clock pins attached"
+puts "clock tree: [llength $::detached_clock_pins] register file clock pins attached\
+  through [dict size $pins_of] buffers"
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival at the registers, which exists only now.
