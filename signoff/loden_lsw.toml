@@ -1,4 +1,4 @@
-include = "signoff/loden_lsw.limits.toml"
+include = ["signoff/loden_lsw.limits.toml", "signoff/loden_lsw.bumps.toml"]
 design = "designs/loden_lsw.json"
 
 [vars]
