@@ -24,9 +24,10 @@ esac
 # LIBRARIES
 # The slow corner that synthesis reads, with the register files compared at their pins.
 libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-liberty=("$libraries/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+liberty=()
 for vt in RVT LVT; do
-  liberty+=("$libraries/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+  liberty+=("$libraries/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+            "$libraries/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
             "$libraries/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
             "$libraries/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
             "$libraries/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
