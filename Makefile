@@ -107,7 +107,8 @@ synth: $(addsuffix -synth,$(LEVELS))
 $(STAGES): %: $(addsuffix -%,$(LEVELS))
 
 # HAND-OFF VIEWS
-# One corner a session, from the SDC without driving cells. VIEW_STAGE picks the database
+# One corner a session, from the SDC without driving cells. The top's views read the
+# partition's view of the same corner, so that paths through the partitions stay in them. VIEW_STAGE picks the database
 # (6_final by default, 3_place or 4_1_cts for an early top).
 VIEW_STAGE ?= 6_final
 CORNER_FILES_SS := $(foreach vt,RVT LVT,$(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -125,7 +126,8 @@ $(1)-views: $(BUILD_$(1))/views/$(1)_slow.lib
 $(BUILD_$(1))/views/$(1)_slow.lib $(BUILD_$(1))/views/$(1).lef: $(call results,$(1))/$(VIEW_STAGE).odb
 	mkdir -p $(BUILD_$(1))/views
 	$$(foreach corner,SS TT FF,\
-	  LIBERTY_FILES="$$(CORNER_FILES_$$(corner)) $(filter-out $(PORT_VIEWS)/%,$(MACRO_LIBS_$(1)))" \
+	  LIBERTY_FILES="$$(CORNER_FILES_$$(corner)) $(filter-out $(PORT_VIEWS)/%,$(MACRO_LIBS_$(1))) \
+	    $(if $(BLACKBOXES_$(1)),$(PORT_VIEWS)/lsw_port_$$(VIEW_NAME_$$(corner)).lib)" \
 	  VIEW_CORNER=$$(VIEW_NAME_$$(corner)) VIEW_DATABASE=$$< VIEW_DIR=$(BUILD_$(1))/views \
 	  VIEW_SDC=$(ROOT)/constraints/$(1)_views.sdc DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYER_RC=$(ROOT)/flow/scripts/layer_rc.tcl \
@@ -179,7 +181,7 @@ $(foreach level,$(LEVELS),$(eval $(call route_picture_rule,$(level))))
 
 # OWN CHECKS
 # Measurements that the sign-off command does not make.
-.PHONY: netlist-check-tests reset-sim-rtl reset-sim latency-sim gated-share vt-share
+.PHONY: netlist-check-tests reset-sim-rtl reset-sim latency-sim gated-share vt-share idle-power
 netlist-check-tests:
 	tests/netlist/run_checks.sh
 
@@ -198,6 +200,11 @@ reset-sim: lsw_port-synth loden_lsw-synth
 
 latency-sim:
 	tools/latency_sim.sh
+
+# Standard-cell power with the links idle against full load, over both levels' final
+# netlists (limit 18%).
+idle-power:
+	tools/idle_power.sh
 
 # PROTOCOL MODELS
 # Run outside CI; needs the rumur package.
@@ -300,3 +307,21 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLA
 .PHONY: scan-shift
 scan-shift:
 	scripts/scan_shift.sh lsw_port
+
+# SIGN-OFF
+# Both levels from synthesis to GDS and views, a whole run of the sign-off command at each
+# level (the partition first, since the top reads its report), then the project's own
+# measurements. Every step runs, and the target fails if any of them failed.
+SIGNOFF_THREADS := 8
+OWN_CHECKS := check-floorplan flow-gate flat-timing gated-share vt-share latency-sim reset-sim \
+	eqcheck-lsw_port eqcheck-loden_lsw scan-shift idle-power
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) lsw_port-gds lsw_port-views lsw_port-def loden_lsw-gds loden_lsw-def
+	status=0; \
+	signoff run signoff/lsw_port.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
