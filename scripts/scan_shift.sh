@@ -91,7 +91,7 @@ for level in $levels; do
   mkdir -p "$work"
   case $level in
     lsw_port) netlists=$port_netlist ;;
-    loden_lsw) netlists="$top_netlist $port_netlist" ;;
+    loden_lsw) netlists="$top_netlist $root/tests/scan/lsw_port_scan_model.sv" ;;
     *) echo "$level: FAIL (unknown level)"; failed=1; continue ;;
   esac
 
@@ -100,7 +100,7 @@ for level in $levels; do
     [ -f "$netlist" ] || reason="missing netlist $netlist"
   done
   [ -z "$reason" ] && ! command -v verilator > /dev/null && reason="verilator not found"
-  [ -z "$reason" ] && ! table=$(chain_table "$level") && reason=$table
+  [ -z "$reason" ] && ! table=$(chain_table "$level") && reason=${table##*$'\n'}
   [ -z "$reason" ] && ! reason_cells=$(cell_models) && reason=$reason_cells
   if [ -n "$reason" ]; then
     echo "$level: FAIL ($reason)"
@@ -111,6 +111,15 @@ for level in $levels; do
 
   lengths=$(echo "$table" | awk '{print $1}' | paste -sd,)
   clocks=$(echo "$table" | awk '{print $2}' | paste -sd,)
+
+  # PARTITION MODEL
+  # At the top, lsw_port is a behavioural model whose chains take the partition's stitched
+  # lengths. The partition's own flops are flushed by the lsw_port level, so the top run
+  # covers the top's flops and every wire to and from the partitions' scan ports.
+  model_args=""
+  if [ "$level" = loden_lsw ]; then
+    model_args=+port_lengths=$(chain_table lsw_port | awk '{print $1}' | paste -sd,)
+  fi
 
   # The netlists have no timescale of their own, and the cell models' timing checks and
   # unused timing nets only produce warnings. The C++ is built without optimization: the
@@ -133,7 +142,7 @@ for level in $levels; do
   built=$(date +%s)
 
   "$work/obj/${level}_scan_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} "+lengths=$lengths" "+clocks=$clocks" \
-    > "$work/sim.log" 2>&1
+    $model_args > "$work/sim.log" 2>&1
   status=$?
   finished=$(date +%s)
 
