@@ -1,13 +1,18 @@
 #!/usr/bin/env bash
-# Usage: tools/eqcheck.sh LEVEL [NETLIST]
+# Usage: tools/eqcheck.sh LEVEL [NETLIST [GOLDEN_NETLIST]]
 set -euo pipefail
 synth_tool=${SYNTH_TOOL:-gatesyn}
 eqcheck_tool=${EQCHECK_TOOL:-eqcheck}
 
-level=${1:?usage: tools/eqcheck.sh LEVEL [NETLIST]}
+level=${1:?usage: tools/eqcheck.sh LEVEL [NETLIST [GOLDEN_NETLIST]]}
 root=$(cd "$(dirname "$0")/.." && pwd -P)
 netlist=$(readlink -f "${2:-$root/build/$level/synth/1_2_yosys.v}")
 [ -f "$netlist" ] || { echo "eqcheck $level: FAIL, no netlist $netlist"; exit 1; }
+golden=""
+if [ -n "${3:-}" ]; then
+  golden=$(readlink -f "$3")
+  [ -f "$golden" ] || { echo "eqcheck $level: FAIL, no golden netlist $3"; exit 1; }
+fi
 
 # LEVEL SETTINGS
 case $level in
@@ -38,7 +43,7 @@ liberty+=("$libraries/fakeregfile_128x64.lib" "$libraries/fakeregfile_64x64.lib"
 # The checker refuses paths through the build link and inputs in its own folder, so it runs
 # in the real folder with every input one level below.
 build=$(readlink -f "$root/build")
-work=$build/eqcheck/$level
+work=$build/eqcheck/$level${golden:+_netlists}
 inputs=$work/inputs
 rm -rf "$inputs"
 mkdir -p "$inputs"
@@ -48,10 +53,8 @@ start=$SECONDS
 # SCAN
 # A stitched netlist carries scan flops. Its scan outputs follow the chain order, which the
 # RTL does not know, so they leave both sides and scan_en is held low.
-remove_port=()
-if grep -q '^ *SDFH[A-Za-z0-9_]* ' "$netlist"; then
-  remove_port=(--remove-port scan_out)
-  python3 - "$netlist" "$inputs/netlist.v" "$level" <<'EOF'
+without_scan_out() {
+  python3 - "$1" "$2" "$level" <<'EOF'
 import re, sys
 source, target, top = sys.argv[1:]
 text = open(source).read()
@@ -66,9 +69,40 @@ if 'scan_out' in header or declared[1] != 1:
     sys.exit('eqcheck: cannot take scan_out off the netlist')
 open(target, 'w').write(text[:start] + header + declared[0] + text[end:])
 EOF
+}
+
+remove_port=()
+if grep -q '^ *SDFH[A-Za-z0-9_]* ' "$netlist"; then
+  remove_port=(--remove-port scan_out)
+  without_scan_out "$netlist" "$inputs/netlist.v"
 else
   cp "$netlist" "$inputs/netlist.v"
 fi
+
+# NETLIST AGAINST NETLIST
+# A routed netlist keeps every register's name, so it is compared register by register with
+# the synthesized one, which the check against the RTL covers. The partition is a box.
+if [ -n "$golden" ]; then
+  without_scan_out "$golden" "$inputs/golden.v"
+  boxes=()
+  [ "$level" = loden_lsw ] && boxes=("${PORT_VIEW:-$build/lsw_port/views/lsw_port_slow.lib}")
+  {
+    echo "input_paths: ['inputs/golden.v', 'inputs/netlist.v']"
+    echo "verilog_design1_top: '$level'"
+    echo "verilog_design2_top: '$level'"
+    printf "liberty_files: [%s]\n" "$(printf "'%s', " "${liberty[@]}" "${boxes[@]}" | sed 's/, $//')"
+    echo "registers: paired"
+    echo "clock: [$clocks]"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0}"
+    echo "threads: ${EQCHECK_THREADS:-4}"
+    echo "budget_wall_s: ${EQCHECK_WALL:-1800}"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+  } > "$work/job.yaml"
+fi
+
+if [ -z "$golden" ]; then
 
 # HINTS
 # The stages and hints of the synthesis run (synth_hints.tcl) guide the search, and the keys
@@ -114,6 +148,8 @@ for file in "${liberty[@]}"; do lib_options+=(--lib "$file"); done
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"
+
+fi
 
 # CHECK
 status=0
