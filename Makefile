@@ -213,9 +213,12 @@ model:
 	$(MAKE) -C model all
 
 # EQUIVALENCE
-# The netlist is made again with its synthesis stages kept, which the proof needs.
+# The netlist is made again with its synthesis stages kept, which the proof against the RTL
+# needs, and must equal the flow's. The final netlist is then proved equal to it, register
+# by register.
 define eqcheck_rule
-$(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_hints.tcl
+$(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_hints.tcl \
+		$(filter %.lib,$(MACRO_LIBS_$(1)))
 	mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) NUM_CORES=$(THREADS) \
 	SYNTH_RESULTS=$$(@D) SYNTH_REPORTS=$$(@D) SYNTH_HINTS=$$(@D)/hints \
@@ -227,6 +230,8 @@ $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraint
 .PHONY: eqcheck-$(1)
 eqcheck-$(1): $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v
 	tools/eqcheck.sh $(1) $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v
+	cmp $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v $(BUILD_$(1))/synth/1_2_yosys.v
+	tools/eqcheck.sh $(1) $(call results,$(1))/6_final.v $(BUILD_$(1))/synth/1_2_yosys.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rule,$(level))))
 
