@@ -155,7 +155,6 @@
     "plusargs": [
       "+test=workload",
       "+test=bonding",
-      "+test=bonding +seed=2",
       "+test=errors",
       "+test=arbitration",
       "+test=reset_lane",
@@ -164,7 +163,8 @@
       "+test=short_frames",
       "+test=xoff",
       "+test=idle_gate",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=spine_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,9 +40,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bonding +lanes=1 +seed=2",
-      "+test=bonding +lanes=2 +seed=3",
-      "+test=bonding +lanes=4 +seed=4",
+      "+test=bonding +seed=2",
       "+test=lane_end +seed=5",
       "+test=short +seed=6",
       "+test=errors +seed=7",
@@ -50,7 +48,9 @@
       "+test=nfc_tx +seed=9",
       "+test=lane_reset +seed=10",
       "+test=core_reset +seed=11",
-      "+test=sleep +seed=12"
+      "+test=sleep +seed=12",
+      "+test=tx_cut +seed=13",
+      "+test=tx_rows +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,7 +39,9 @@ has passed.
        and the far end sees the frame out of order.
      - One row-wide transmit FIFO per port, one read decision per row.
      - every run deframes what the far-end model receives; ``+test=bonding``
-       with several seeds of clock phase
+       at both levels, which bonds again after new lane skews (at 1, 2 and 4
+       lanes in the partition, and after a shift of every lane clock against
+       the core clock at the top)
    * - R3
      - serious
      - Back-to-back 1- to 11-byte frames at eight lanes arrive faster than one
@@ -237,23 +239,27 @@ has passed.
      - A frame cut by a disable or a link-down was never closed, so the far end
        joins its first part to the next frame and drops a good frame.
      - The transmit framer closes a cut frame with an empty separator.
-     - a unit test of the framer while it was designed; no bench run checks
-       the close yet
+     - ``lsw_port_tb +test=tx_cut`` (a disable and a loss of lock inside a
+       transmitted frame; the far end must see one empty separator and take
+       the next frame whole)
    * - C5
      - moderate
      - A lane reset flushes frames that ``evt_tx_frame`` has already counted,
        so TX_FRAMES and DROPS do not add up to what the far end received.
      - The specification states the loss and its bound (the rows of the
        transmit row FIFO, at most 21 frames of 12 bytes).
-     - stated in the specification; no run reconciles the counts yet
+     - ``lsw_port_tb +test=tx_cut`` (a lane reset under short frames;
+       ``evt_tx_frame`` and ``evt_tx_drop`` add up to the frames written, and
+       the frames lost after the first fit the 64 blocks of the row FIFO)
    * - C6
      - moderate
      - CB blocks went only in idle rows, so under sustained load a far end that
        loses bonding waits up to 131,072 lane cycles for two CB rows.
      - While NR arrives from the far end, the transmitter inserts a CB row every
        16 rows, inside frames too.
-     - a unit test of the lane side while it was designed (realignment within
-       100 lane cycles under load); no bench run yet
+     - ``lsw_port_tb +test=tx_rows`` (NR under full transmit load: a CB row
+       inside frames at least every 16 rows, none once NR has stopped, and a
+       far end that loses bonding aligns again within 100 lane cycles)
    * - C7
      - moderate
      - The rule that transfers in the two cycles after a reset are ignored
@@ -281,4 +287,7 @@ has passed.
        were not stated.
      - NFC block on lane 0, idles elsewhere; six lane cycles at most, also with
        those rows ahead (measured: 6 in the worst collision).
-     - a unit test of the lane side while it was designed; no bench run yet
+     - ``lsw_port_tb +test=tx_rows`` (XON behind the close row of a core
+       reset, and XON requests moved across a CC row with CB rows forced); the
+       far-end models of both benches fail an NFC block outside lane 0 or
+       beside a non-idle block

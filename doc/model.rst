@@ -195,9 +195,18 @@ bench case for it.
 The benches cover these cases as follows. C3, C5 and C6 are covered by
 ``loden_lsw_tb +test=arbitration`` and ``+test=xoff`` and by ``lsw_port_tb
 +test=nfc_rx`` and ``+test=nfc_tx``. C4 is covered at RTL by ``+test=idle_gate``
-and ``lsw_port_tb +test=sleep``, and not yet on the netlists. C1 is covered only
-in part, by the random mixes of ``+test=arbitration``, and C2 and C7 have no
-directed run yet, so these three bench cases are still open.
+and ``lsw_port_tb +test=sleep``, which the sign-off command also runs on both
+netlists of each level. C1, C2 and C7 are
+covered by ``loden_lsw_tb +test=spine_order``. For C1, seven inputs send
+alternating one- and two-word frames to output 0, and then seven to output 5, at
+sizes that XOFF keeps lossless. For C2 and C7, each input sends pairs of frames
+to two outputs, first behind a timed pause of the first output, so that the
+second output is free to grant as the first frame's last pop issues, and then
+with no pause. The bench sees only the pins, so it cannot watch ``ing_pop`` for
+pops from two arbiters in one cycle as the model does. It checks what such a pop
+would spoil instead: every frame arrives whole at the output that its route
+names, each input's frames to one output arrive in order, and the counters
+agree.
 
 Decisions for the specification
 -------------------------------
