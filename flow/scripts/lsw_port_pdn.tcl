@@ -43,3 +43,11 @@ foreach column [lsort -unique -real $columns] {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 100.0 \
     -offset [expr {$column - 2.5 - $core_left}] -starts_with GROUND -number_of_straps 1
 }
+
+# CORE EAST EDGE
+# The rows end 4.8 um east of the last core pair, and the clock root buffer stands there
+# beside its pin (0.62% of drop on VSS with BUFx24). One more pair over the last sites
+# feeds them.
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 100.0 \
+  -offset [expr {$core_right - 0.6 - $core_left}] -starts_with GROUND -number_of_straps 1
