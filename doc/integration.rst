@@ -109,7 +109,12 @@ Clocks and resets
   delay to a partition's clock pin and 270 ps inside the partition, against the
   limit of 650 ps over both levels. Each partition's views carry its own
   insertion delay, and the top's tree balances the spine's flops to the
-  partitions' flops.
+  partitions' flops. Over P4 and T5 at SS the partitions' registers see
+  ``core_clk`` 552 to 587 ps after the top's port and the spine's 590 to 623 ps
+  (``make flat-timing``, the mean of early and late arrival). The partition
+  alone, from its own pin, gives 261 to 341 ps of late arrival at SS in P4
+  (mean 309 ps, register files included). That is up to 71 ps over the plan's
+  270 ps, and the sum over both levels still stays within 650 ps.
 * Each lane clock is its own tree from the bottom edge to its partition.
 * Every reset pin must be held low for at least 32 lane clock cycles, with every
   clock running (interface specification, "Clocks and resets").
@@ -129,6 +134,19 @@ and 2.5% at the top. The register files are taken at 5 mW (128x64) and 3 mW
 (64x64) each. The top is fed at the chip's bumps, one rail's bumps 50 um apart,
 each modelled as feed points over its 16 um pad on the M9 straps.
 
+* The top's M9 strap pairs repeat every 25 um, VSS at 5.08 um and VDD at 7.68 um
+  from the die's west edge, so that every bump stands on a strap of its own net.
+* VDD bumps stand on every second VDD strap (columns at 7.68, 57.68 up to
+  307.68 um), from 25 um above the bottom edge every 50 um; VSS bumps on the
+  VSS straps between them (30.08 to 330.08 um), from 50 um. That gives 112 VDD
+  and 105 VSS bumps.
+* ``scripts/bump_sources.py`` writes these as the sign-off command's feed
+  points, one every 2 um along the strap under each pad, into
+  ``signoff/loden_lsw.bumps.toml``, and with ``--check-def`` checks each point
+  against a routed DEF.
+* Inside the partition, each register file has a strap pair every 1.35 um on M5
+  of its own, tied down to its M4 supply bars and up to the M6 straps.
+
 Test
 ----
 
@@ -137,3 +155,13 @@ The partition has five scan chains: 0 to 3 on ``core_clk`` and 4 on
 port k and an eighth of the spine's core flops, chains 8 to 15 are the lane
 chains of ports 0 to 7, and chain 16 runs through the ``hclk`` flops. Shift runs
 at 10 ns on every clock with ``scan_mode`` and ``scan_en`` high.
+
+``make scan-shift`` flushes every chain. The partition's run shifts its final
+netlist. At the top, the run uses the top's final netlist with a behavioural
+``lsw_port`` whose five chains are delays of the partition's stitched lengths,
+each stage inverting as the QN-only scan flops do. It flushes every flop of the
+top and every wire between the top's scan ports, the partitions' scan pins and
+the top's chain segments, and checks the length and polarity of all 17 chains.
+The partitions' own flops are flushed only by the partition's run, and the
+order in which a port's four core chains join a top chain is not checked, since
+a wrong order keeps the length.

@@ -292,6 +292,11 @@ drops add. The SRAMs alone draw 32 x 5 mW + 32 x 3 mW = 256 mW over a die of
 about 0.17 mm2, which is 1.5 W/mm2 before the standard cells. The top is fed at
 the chip's bumps, one rail's bumps 50 um apart, and each bump is modelled as
 feed points spread over its 16 um pad on the M9 straps, never as every strap.
+The M9 pairs repeat every 25 um so that each bump stands on a strap of its own
+net, which gives 112 VDD and 105 VSS bumps over the die of 349.92 x 793.8 um.
+Inside a partition, each register file gets a strap pair every 1.35 um on M5
+of its own, because one core pair per macro carried its whole current through
+a few cuts.
 
 Test
 ----
@@ -303,3 +308,17 @@ chains 0 to 7 on ``core_clk`` (chain k through port k), 8 to 15 on the lane
 clocks and 16 on ``hclk``. Clock gates take ``scan_en`` on their test pin. No
 chain ends on a synchronizer's first stage. Scan ports are declared in the RTL
 of both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit ``7210e4f``, the last that changed
+``rtl/``. It was declared frozen once these held on it: the benches of both
+levels pass in the sign-off command's bench check, with the directed runs for
+every review and model case, their coverage is at least 90% of lines and
+branches at each level (``coverage`` runs in CI from here on), the equivalence
+checker proves the RTL equal to each level's synthesized netlist and that
+netlist equal to the final one, and both levels reach GDS from the committed
+scripts. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in its
+commit.
