@@ -7,17 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps as in the partitions, M7 to step up, and the mesh on M8 and M9
 # that carries the die's current. Vias from M6 to M7 and from M8 to M9 get a cut pitch,
-# because the default arrays break the cut spacing rules. Straps of 1.6 um on M8 and M9
-# need 1.0 um to their neighbour, by the layers' spacing table. The M9 pairs repeat every
-# 25 um, so that each rail's bumps, 50 um apart, sit on straps of their own net.
+# because the default arrays break the cut spacing rules. M8 and M9 carry no signals, so
+# they get straps of their widest (2.0 um, which needs 1.0 um to the neighbour) at 10 and
+# 12.5 um: with 1.6 um straps at 20 and 25 um the top dropped 4.4% at its bumps, with these
+# 1.6% (partitions alone, at the floorplan). The M9 pitch divides the bump pitch, so that
+# each rail's bumps, 50 um apart, sit on straps of their own net.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
