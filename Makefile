@@ -342,7 +342,7 @@ IDLE_POWER_TOP ?= $(ROOT)/build/idle_power/loden_lsw
 top-ir:
 	mkdir -p $(TOP_IR_DIR)
 	python3 scripts/bump_sources.py --vsrc VDD $(TOP_IR_DIR)/VDD.vsrc --vsrc VSS $(TOP_IR_DIR)/VSS.vsrc
-	PORT_POWER_MW=$${PORT_POWER_MW:-$$(python3 -c "import json; print(json.load(open('$(PORT_REPORT)'))['figures']['power_mw']['value'])")} \
+	PORT_POWER_MW=$${PORT_POWER_MW:-$$(python3 -c "import json; print(float(json.load(open('$(PORT_REPORT)'))['figures']['power_mw']))")} \
 	DATABASE=$(call results,loden_lsw)/6_final.odb SPEF=$(call results,loden_lsw)/6_final.spef \
 	  SDC=$(ROOT)/constraints/loden_lsw_func.sdc PORT_VIEW=$(PORT_VIEWS)/lsw_port_typ.lib \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=$(ROOT)/flow/scripts/layer_rc_top.tcl \
