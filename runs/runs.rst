@@ -133,3 +133,80 @@ named in the last column.
      - 67,276 (synthesis)
      - 14,395
      - ``s2_partition_signoff.rst``
+   * - P4
+     - ``lsw_port``
+     - final (routed)
+     - +13.37
+     - 0
+     - +14.78
+     - 2,511 (global)
+     - 0
+     - 89,929
+     - n/a
+     - ``p4_t5_clock_and_grid.rst``
+   * - T5
+     - ``loden_lsw``
+     - final (routed)
+     - +12.77
+     - 0
+     - +10.53
+     - 376 (global)
+     - 0
+     - 104,168
+     - n/a
+     - ``p4_t5_clock_and_grid.rst``
+   * - S3
+     - ``lsw_port``
+     - whole sign-off of P4
+     - +18.5
+     - n/a
+     - +15.1
+     - n/a
+     - 0 (drc)
+     - 67,276 (synthesis)
+     - 14,582
+     - ``s3_s4_partition_signoff.rst``
+   * - P5
+     - ``lsw_port``
+     - final (routed)
+     - +22.38
+     - 0
+     - +14.26
+     - 2,898 (global)
+     - 0
+     - 89,198
+     - 14,498
+     - ``s3_s4_partition_signoff.rst``
+   * - T6
+     - ``loden_lsw``
+     - final (routed), P5 views
+     - +4.72
+     - 0
+     - +8.18
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - none, replaced by T7 (grid)
+   * - T7
+     - ``loden_lsw``
+     - final (routed)
+     - +15.65
+     - 0
+     - +10.12
+     - 1,548 (global)
+     - 0
+     - 98,069
+     - n/a
+     - ``s5_top_signoff.rst``
+   * - S4
+     - ``lsw_port``
+     - whole sign-off of P5, PASS
+     - +31.2
+     - n/a
+     - +17.3
+     - n/a
+     - 0 (drc)
+     - 67,276 (synthesis)
+     - 14,498
+     - ``s3_s4_partition_signoff.rst``

@@ -1,0 +1,23 @@
+name,figure,value
+lsw_port,bench_busy_end_ns,3124.7
+lsw_port,bench_busy_start_ns,395.5
+lsw_port,bench_cycles,3685
+lsw_port,bench_idle_end_ns,5170.6
+lsw_port,bench_idle_start_ns,3124.7
+lsw_port,bench_nfc_rx_latency_ns,11.14
+lsw_port,bench_nfc_tx_stop_ns,12.8
+lsw_port,bench_port_gbps,197.84
+lsw_port,bench_port_rx_gbps,198.25
+lsw_port,cell_area_um2,14498
+lsw_port,core_area_um2,21298.5
+lsw_port,die_area_um2,21947
+lsw_port,excepted_endpoints,34678
+lsw_port,exceptions,13
+lsw_port,hold_slack_ns,0.017328
+lsw_port,max_delays_ns,13.3
+lsw_port,period_ns,0.7407
+lsw_port,power_mw,90.6221
+lsw_port,setup_slack_ns,0.031154
+lsw_port,synth_cells,67276
+lsw_port,timed_endpoints,90982
+lsw_port,wire_length_um,674163
