@@ -689,7 +689,8 @@ Registers
 
 The AHB-Lite slave takes 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. Any other size or alignment gets an ERROR response. ``ahb_hburst``
-and ``ahb_hprot`` are not used, and a burst is served as single transfers.
+and ``ahb_hprot`` are not used, and a burst is served as single transfers. A
+transfer is taken when ``ahb_htrans[1]`` is set, so NONSEQ and SEQ are alike.
 Unmapped addresses read 0 and ignore writes with OKAY.
 
 .. list-table::

@@ -32,6 +32,11 @@ lef = "$build/lsw_port/views/lsw_port.lef"
 gds = "$build/lsw_port/results/asap7/lsw_port/base/6_final.gds"
 lib = { slow = "$build/lsw_port/views/lsw_port_slow.lib", typical = "$build/lsw_port/views/lsw_port_typ.lib", fast = "$build/lsw_port/views/lsw_port_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = 'the AHB-Lite slave serves a burst as single transfers and ignores protection, and it takes NONSEQ and SEQ alike, so these inputs are not read (interface specification, "Registers")'
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
