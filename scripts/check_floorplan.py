@@ -316,7 +316,7 @@ def check_scan(design, settings, report, top=False):
             chains[index] = fields[0]
             index += 1
     report.check(bool(chains), f"scan chains listed in the settings: {len(chains)}")
-    first_stage = settings.get("SCAN_SYNC_FIRST_STAGE", "*stage1*")
+    first_stages = settings.get("SCAN_SYNC_FIRST_STAGE", "*stage1*").split()
     readers = {}
     buffers = {}
     for net, connections in design["nets"].items():
@@ -369,7 +369,7 @@ def check_scan(design, settings, report, top=False):
         clocks = {clock_port(pin_net(design, flop, "CLK"), design, drivers) for flop in members}
         report.check(clocks == {clock}, f"chain {index} stays on {clock} (found {sorted(map(str, clocks))})")
         if members:
-            report.check(not fnmatch.fnmatchcase(members[-1], first_stage),
+            report.check(not any(fnmatch.fnmatchcase(members[-1], stage) for stage in first_stages),
                          f"chain {index} does not end on a synchronizer's first stage ({members[-1]})")
             # A falling-edge flop behind a rising-edge one on the same clock shifts a bit twice.
             falling = [design["components"][flop]["master"].startswith("SDFL") for flop in members]

@@ -54,7 +54,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:8 hclk:1:16
-export SCAN_SYNC_FIRST_STAGE = *stage1*
+# The status register's first stage takes the partitions' lock and alignment levels, so it
+# counts as a synchronizer's first stage too.
+export SCAN_SYNC_FIRST_STAGE = *stage1* *status_meta*
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

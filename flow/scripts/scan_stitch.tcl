@@ -49,7 +49,13 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_bottom [$core yMin]
 set core_height [expr {[$core yMax] - $core_bottom}]
-set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+# SCAN_SYNC_FIRST_STAGE lists the name patterns of synchronizers' first stages.
+proc first_stage {name} {
+  foreach pattern $::env(SCAN_SYNC_FIRST_STAGE) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 set scan_index 0
 
 foreach item $::env(SCAN_CHAINS) {
@@ -93,7 +99,7 @@ foreach item $::env(SCAN_CHAINS) {
 
     # A chain must not end on a synchronizer's first stage: the last other flop moves to the end.
     for {set last [expr {[llength $run] - 1}]} {$last > 0} {incr last -1} {
-      if {![string match $first_stage [[lindex $run $last] getName]]} break
+      if {![first_stage [[lindex $run $last] getName]]} break
     }
     if {$last < [llength $run] - 1} {
       set run [concat [lreplace $run $last $last] [list [lindex $run $last]]]
