@@ -109,12 +109,12 @@ Clocks and resets
   delay to a partition's clock pin and 270 ps inside the partition, against the
   limit of 650 ps over both levels. Each partition's views carry its own
   insertion delay, and the top's tree balances the spine's flops to the
-  partitions' flops. Over P4 and T5 at SS the partitions' registers see
-  ``core_clk`` 552 to 587 ps after the top's port and the spine's 590 to 623 ps
-  (``make flat-timing``, the mean of early and late arrival). The partition
-  alone, from its own pin, gives 261 to 341 ps of late arrival at SS in P4
-  (mean 309 ps, register files included). That is up to 71 ps over the plan's
-  270 ps, and the sum over both levels still stays within 650 ps.
+  partitions' flops. Over P5 and T8 at SS the registers see ``core_clk`` 555 to
+  595 ps after the top's port, the spine's 561 to 595 ps (``make flat-timing``,
+  the mean of early and late arrival). The partition alone, from its own pin,
+  gave 261 to 341 ps of late arrival at SS in P4 (mean 309 ps, register files
+  included), up to 71 ps over the plan's 270 ps, and the sum over both levels
+  stays within 650 ps.
 * Each lane clock is its own tree from the bottom edge to its partition.
 * Every reset pin must be held low for at least 32 lane clock cycles, with every
   clock running (interface specification, "Clocks and resets").
@@ -134,10 +134,11 @@ and 2.5% at the top. The register files are taken at 5 mW (128x64) and 3 mW
 (64x64) each. The top is fed at the chip's bumps, one rail's bumps 50 um apart,
 each modelled as feed points over its 16 um pad on the M9 straps.
 
-* The top's M9 strap pairs repeat every 25 um, VSS at 5.08 um and VDD at 7.68 um
-  from the die's west edge, so that every bump stands on a strap of its own net.
-* VDD bumps stand on every second VDD strap (columns at 7.68, 57.68 up to
-  307.68 um), from 25 um above the bottom edge every 50 um; VSS bumps on the
+* The top's M8 and M9 carry 2.0 um straps, M8 pairs every 10 um and M9 pairs
+  every 12.5 um (VSS at 5.08 um and VDD at 8.08 um from the die's west edge), so
+  that every bump stands on a strap of its own net.
+* VDD bumps stand on every fourth VDD strap (columns at 8.08, 58.08 up to
+  308.08 um), from 25 um above the bottom edge every 50 um; VSS bumps on the
   VSS straps between them (30.08 to 330.08 um), from 50 um. That gives 112 VDD
   and 105 VSS bumps.
 * ``scripts/bump_sources.py`` writes these as the sign-off command's feed

@@ -292,8 +292,11 @@ drops add. The SRAMs alone draw 32 x 5 mW + 32 x 3 mW = 256 mW over a die of
 about 0.17 mm2, which is 1.5 W/mm2 before the standard cells. The top is fed at
 the chip's bumps, one rail's bumps 50 um apart, and each bump is modelled as
 feed points spread over its 16 um pad on the M9 straps, never as every strap.
-The M9 pairs repeat every 25 um so that each bump stands on a strap of its own
-net, which gives 112 VDD and 105 VSS bumps over the die of 349.92 x 793.8 um.
+That gives 112 VDD and 105 VSS bumps over the die of 349.92 x 793.8 um. The
+partitions draw about 90 mW each, so the die carries about 2.6 W/mm2, and M8
+and M9, which carry no signals, get 2.0 um straps (their widest) in pairs every
+10 and 12.5 um. The M9 pitch divides the bump pitch, so that each bump stands on
+a strap of its own net.
 Inside a partition, each register file gets a strap pair every 1.35 um on M5
 of its own, because one core pair per macro carried its whole current through
 a few cuts.
