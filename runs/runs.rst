@@ -198,7 +198,7 @@ named in the last column.
      - 0
      - 98,069
      - n/a
-     - ``s5_top_signoff.rst``
+     - ``s5_top_signoff.rst`` (grid)
    * - S4
      - ``lsw_port``
      - whole sign-off of P5, PASS
@@ -210,3 +210,25 @@ named in the last column.
      - 67,276 (synthesis)
      - 14,498
      - ``s3_s4_partition_signoff.rst``
+   * - T8
+     - ``loden_lsw``
+     - final (routed)
+     - +14.74
+     - 0
+     - +9.53
+     - 1,761 (global)
+     - 0
+     - 102,318
+     - n/a
+     - ``s5_top_signoff.rst``
+   * - S5
+     - ``loden_lsw``
+     - whole sign-off of T8 on P5, FAIL
+     - +13.0
+     - n/a
+     - +10.4
+     - n/a
+     - 0 (drc)
+     - 102,318 (layout)
+     - n/a
+     - ``s5_top_signoff.rst``

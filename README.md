@@ -9,59 +9,78 @@ order. The block is built as eight hardened port partitions (`lsw_port`) in four
 mirrored pairs around a spine, under the top `loden_lsw`, with 64 register-file
 macros.
 
-![Top routed, run T3](runs/loden_lsw_route.png)
+![Top routed, run T8](runs/loden_lsw_route.png)
 
-The block is **not signed off**: no level has given SIGNOFF PASS yet, and the
-open items stand in `signoff/pending` with their figures. The flow figures below
-come from commit `1818da7`, and the flat timing from commit `1b80438`, which
-changed only the top's functional-mode constraints after it; each figure names
-its run (`runs/runs.rst`).
+The RTL is frozen (commit `7210e4f`, `doc/plan.rst`, "RTL freeze"). The
+partition is signed off: its whole run S4 gave SIGNOFF PASS. The top is
+not: its whole run S5 gave SIGNOFF FAIL, with the items below open. Only SIGNOFF PASS from the sign-off command counts as signed off.
+The figures below come from the layouts that the scripts of commit `b022053`
+build (partition P5, top T8); later commits changed no flow script or
+constraint. Each figure names its run (`runs/runs.rst`, `runs/signoff.csv`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup, partition (flow gate) | 1.35 GHz, WNS >= 0 | +26.45 ps | P3 |
-| core clock at SS, setup, top (flow gate) | 1.35 GHz, WNS >= 0 | +12.39 ps | T3 |
-| hold at SS and FF (flow gate) | >= 0 | +2.65 ps partition, +10.05 ps top | P3, T3 |
-| partition setup and hold in sign-off, every mode and corner | >= 0 | +32.6 ps, +3.5 ps | S2 |
-| router violations | 0 | 0 at both levels | P3, T3 |
-| lane-input hold at the top, clocks on the bottom edge | >= 0 | +706 ps or more | T3 |
-| payload per port, workload | >= 190 Gb/s | 197.64 Gb/s (lowest port) | top bench `+test=workload` in sign-off's bench check |
+| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +31.2 ps, +17.3 ps | S4 |
+| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +13.0 ps, +10.4 ps (the partitions by their views) | S5 |
+| setup and hold in the flow, SS and FF | >= 0 | partition +22.38 ps, +14.26 ps; top +14.74 ps, +9.53 ps | P5, T8 (`make flow-gate`) |
+| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +14.74 ps, hold +10.55 ps | `make flat-timing` on P5 and T8 |
+| core clock insertion delay over both levels | <= 650 ps | 555 to 595 ps at SS (mean 573) | `make flat-timing` on P5 and T8 |
+| core clock skew over both levels | <= 120 ps | 39.6 ps at SS, 40.4 ps at FF over 104,352 registers | `make flat-timing` on P5 and T8 |
+| router violations | 0 | 0 at both levels | P5, T8 |
+| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S4 |
+| static IR drop, top, fed at its bumps | <= 2.5% | 1.57% on VDD, 1.49% on VSS (own check, see below) | `make top-ir` on T8 |
+| clock pin slew at TT | <= 60 ps | 31.9 ps (partition) | S4 |
+| idle standard-cell power | <= 18% of full load | 16.30% (partition alone 17.15%) | `make idle-power` on P5 and T8 |
+| payload per port, workload | >= 190 Gb/s | 197.53 Gb/s (top, lowest port), 197.84 Gb/s (partition) | bench check in S4 and S5 |
 | ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` |
 | NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` |
 | credit check and grant | one cycle | 1 | `make latency-sim` |
-| core flops behind clock gates | >= 95% | 99.28% (synthesized netlists of both levels) | `make gated-share` |
-| SLVT share of cells | <= 28% | 0% (final netlists) | `make vt-share` |
-| partition starting utilization | 62% | 61.4% | `make check-floorplan` |
-| channels between partitions | <= 12 um | 9.98 um | T3 |
-| core clock skew over both levels | <= 120 ps | 84 ps at SS, 59 ps at FF over all 104,352 core registers | `make flat-timing` on P3 and T3 |
-| core clock insertion delay over both levels | <= 650 ps | 628 to 712 ps at SS (mean 653), open | `make flat-timing` on P3 and T3 |
-| static IR drop, partition | <= 0.5% | 1.65% on VDD, open | S2 |
-| static IR drop, top | <= 2.5% | not measured yet | none |
-| idle standard-cell power | <= 18% of full load | not measured yet | none |
-| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +12.39 ps, hold +2.65 ps | `make flat-timing` on P3 and T3 |
-| scan chains shift end to end | every chain | partition 5 of 5 at their stitched lengths; top not run | `make scan-shift` on P3 |
+| core flops behind clock gates | >= 95% | 99.28% | `make gated-share` |
+| SLVT share of cells | <= 28% | 0% at both levels | `make vt-share`, and on the final netlists |
+| partition starting utilization | 62% | 62.3% | `make check-floorplan` on P5 |
+| channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T8 |
+| scan chains shift end to end | every chain | partition 5 of 5, top 17 of 17 at their stitched lengths | `make scan-shift` on P5 and T8 |
+| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 98.6%, 97.6% | S4, S5 |
+| mutants caught, all and control | 85%, 70% | partition 26 of 30, 17 of 20; top 26 of 30, 16 of 20 | S4, S5 |
+| equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` |
+
+The partition outline is 120.96 x 181.44 um (21,947 um2) and the die 349.92 x
+793.8 um (277,767 um2), both sized for 62% starting utilization.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan with its derivations
-(`doc/plan.rst`), the review table (`doc/design_review.rst`), the protocol models
-(`make model`), the full RTL at `WORD_BITS` = 256, both testbenches (all 24 runs
-pass in the sign-off command's bench check), the partition's mutant score,
-constraints by level and mode, the equivalence check of both levels, and the
-flow to GDS and views at both levels with setup, hold and routing clean in the
-flow.
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
+the review table with a bench run for every case (`doc/design_review.rst`), the
+protocol models (`make model`), the RTL at `WORD_BITS` = 256 (frozen), both
+benches, both levels to GDS and hand-off views, the partition's whole sign-off
+(SIGNOFF PASS), flat timing, the clock tree limits over both levels, the IR
+drop of both levels (the top's by our own check), the idle power ratio, scan shift at both levels, and
+equivalence from the RTL to the final netlists.
 
-Open, each listed in `signoff/pending` or in the table above:
+Open:
 
-- the top's mutant score (25 of 30 against 26);
-- whole sign-off: the partition's second run (S2) passed 24 checks, slack,
-  electrical, drc, lvs, gatesim and mutants among them, and still misses IR
-  drop and clock pin slew; the top has had no whole run yet;
-- the core clock's insertion delay over both levels (712 ps against 650 ps),
-  the top's IR drop, the top's scan shift simulation and the idle power ratio;
-- RTL freeze, which waits for those runs.
+- The top's gate-level runs in the sign-off command (0 of 24, row
+  `loden_lsw:gatesim:*`). From random power-up states the lanes lock about
+  2,700 ns later, and three runs overrun the bench's 6,000 ns watchdog; from
+  random and all-ones starts an RTL assertion in `lsw_ingress` fires at time 0,
+  before reset has acted. From a zero start the command's own build passes, and
+  `tools/gate_bench.sh` passes all twelve runs on both netlists. The fixes (the
+  watchdogs, and the assertion held until reset) change the bench and the
+  frozen RTL, and are not made yet.
+- The sign-off command refuses the top's power and IR drop analysis: the locked
+  `[power]` table names the register files, which lie inside the partitions,
+  and the command stops on them at the top. The rows `loden_lsw:power:run` and
+  `loden_lsw:ir:run` in `signoff/pending` keep them open ("tool:"), and
+  `make top-ir` (the layout tool's drop analysis, fed at the bumps) and
+  `make idle-power` (power of both levels' final netlists) stand in.
+- The top's timing audit did not finish within the command's time-out (60
+  minutes), so its clocks, constrained, exceptions and sdc checks are not
+  judged (rows in `signoff/pending`). Its slack, electrical and crossings
+  checks passed.
+- The locked planned sizes are twice the statement of work's estimates
+  (`limits/lsw_port/cells`, `limits/loden_lsw/cells` in `signoff/pending`).
 
 ## Using the repository
 
@@ -76,8 +95,10 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make LEVEL-final`, `make LEVEL-gds`, `make LEVEL-views` | flow of `lsw_port` or `loden_lsw` to routed database, GDS, and hand-off views |
 | `make check-floorplan`, `make flow-gate` | floorplan and scan targets, flow faults against `signoff/pending` |
 | `make flat-timing` | both levels as one netlist with parasitics, in each mode at SS and FF |
-| `make scan-shift` | the partition's chains flushed in its final netlist (outside CI, about 16 minutes) |
-| `make eqcheck-LEVEL` | equivalence of the level's netlist and its RTL |
+| `make scan-shift` | every chain of both levels flushed in their final netlists (outside CI, about 30 minutes) |
+| `make eqcheck-LEVEL` | equivalence of the RTL and the level's synthesized netlist, and of that and the final netlist |
+| `make idle-power`, `make top-ir` | the idle power ratio, and the top's IR drop at its bumps (outside CI) |
+| `make signoff` | both levels to GDS, the whole sign-off of each (with `--record`) and every own check |
 | `make model` | the protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of one level |
 
