@@ -352,3 +352,7 @@ top-ir:
 	  $(OPENROAD_EXE) -threads 4 -exit $(ROOT)/flow/scripts/top_ir.tcl > $(TOP_IR_DIR)/top_ir.log 2>&1 \
 	  || (tail -20 $(TOP_IR_DIR)/top_ir.log; exit 1)
 	grep '^top ir' $(TOP_IR_DIR)/top_ir.log
+
+# FRAGMENTS
+# Targets kept in files of their own under make/.
+include $(sort $(wildcard $(ROOT)/make/*.mk))
