@@ -100,7 +100,38 @@ The east-column partitions stand mirrored about the vertical axis (MY). The
 mirror swaps west and east but keeps every pin's height, so both columns
 present the same top-to-bottom order to the spine, and the lane pins of each
 column face their own die edge. The top's lane ports follow the partitions' pins
-in partition order from top to bottom.
+in partition order from top to bottom, each level with the partition pin that it
+feeds.
+
+We hold the final layouts to these rules with ``make pin-check``. It places
+every partition pin by its instance's origin and orientation in the top's DEF
+and requires:
+
+* every east-edge pin of port k (placed N) at the same height as the same pin of
+  port k+4 (placed FN, which is MY), for k from 0 to 3,
+* every ``phyN_*`` port of the top at the same height as the pin of port N that
+  it reaches through the top's buffers, and every outward pin of every partition
+  reached by such a port,
+* the partition LEF, from which the top is built, equal to the partition DEF pin
+  for pin.
+
+Heights must match exactly. Both levels have their M4 tracks at 12 nm plus
+multiples of 48 nm and their M6 tracks at 16 nm plus multiples of 64 nm, and
+every partition is placed at a height that is a multiple of 192 nm, so each
+partition pin lies on a top track of its own layer and a level port is always
+possible. Any offset would be at least one track and would put a jog into the
+lane wire. The ``laneN_clk`` and ``laneN_rst_n`` ports enter at the bottom edge,
+so for them the check confirms only that they reach port N.
+
+On P5 and T8 the check passes. The 575 spine pins are level in all four pairs,
+and all 8,576 lane ports are level with their pins. Note that every lane port
+passes through an input or output buffer in the 14 um between the die edge and
+its partition, so level pins alone do not make a straight wire.
+
+The table below is written by ``make pin-table`` from the partition's final DEF
+and its func and shift constraints.
+
+.. include:: pin_table_lsw_port.rst
 
 Clocks and resets
 -----------------
