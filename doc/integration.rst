@@ -10,33 +10,136 @@ rebuilt.
 Views
 -----
 
-Every view is built from the committed scripts:
+``make handoff`` gathers the views that chip integration receives into
+``build/handoff/``, one folder a level. Each is copied from the level's final
+build as the rules ``LEVEL-views`` and ``LEVEL-gds`` leave it, and the final
+DEF that sign-off reads (``LEVEL-def``) is brought up to date with them. Only a
+view that is missing or older than its database is made again. An old GDS stops
+the target instead, because the GDS rule starts again from synthesis.
+
+The target then writes ``MANIFEST.txt`` with the size and SHA-256 sum of every
+file, the project commit and any changes in the working tree. It fails on a
+view that is missing or empty, on a file that it does not expect, and on an SDC
+file that sources one that the hand-off lacks. For a release,
+``make handoff-manifest`` copies the manifest of a clean tree to
+``doc/handoff_manifest.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - command
-     - file
-   * - partition netlist, LEF, Liberty at SS, TT and FF
-     - ``make lsw_port-views``
-     - ``build/lsw_port/views/``
-   * - partition GDS
-     - ``make lsw_port-gds``
-     - ``build/lsw_port/results/asap7/lsw_port/base/6_final.gds``
-   * - top netlist, LEF, Liberty, SPEF and SDC
-     - ``make loden_lsw-views``
-     - ``build/loden_lsw/views/``
-   * - top GDS with the partitions and register files merged
-     - ``make loden_lsw-gds``
-     - ``build/loden_lsw/results/asap7/loden_lsw/base/6_final.gds``
+     - used for
+     - corner and mode
+     - leaves out
+   * - partition LEF, ``lsw_port/lsw_port.lef``
+     - placing and routing the top
+     - none
+     - anything inside, since one obstruction covers the outline on M1 to M6
+       and the Vt layers, so the top can route over a partition on M7 and
+       above only. It has no antenna data. The 1,647 signal pins stand on M4
+       and M6 at the west and east edges, and VDD and VSS are 35 M6 straps
+       each.
+   * - partition Liberty, ``lsw_port/lsw_port_slow.lib``, ``_typ.lib``,
+       ``_fast.lib``
+     - timing the top with the partition as a block
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), functional
+       clocks with ``scan_mode`` held at 0 and ``scan_en`` free, no driving
+       cells
+     - paths between the partition's own registers, power (the models have no
+       power tables), and the reset pins' bounds to the registers, since the
+       model keeps no exception with ``-to``
+   * - partition GDS, ``lsw_port/lsw_port.gds``
+     - merging into the top
+     - none
+     - the register files' layout, which the kit does not have, so their
+       cells are empty
+   * - partition netlist, ``lsw_port/lsw_port.v``
+     - gate-level simulation, equivalence and flat timing
+     - none
+     - the physical-only cells (taps, fill, decaps) and every supply
+       connection. It is the flow's final netlist, not the views rule's copy,
+       which keeps the physical-only cells.
+   * - partition SPEF, ``lsw_port/lsw_port_slow.spef``, ``_typ.spef``,
+       ``_fast.spef``
+     - the partition's parasitics, read once for each instance in flat timing
+     - one extraction for all three corners (below)
+     - the supply nets
+   * - partition SDC, ``lsw_port/constraints/lsw_port_func.sdc`` and
+       ``lsw_port_shift.sdc``, with ``lsw_port/constraints/lsw_port/``
+     - timing the partition alone, as sign-off does
+     - func and shift, every corner
+     - the mean-arrival procedures (below)
+   * - top LEF, ``loden_lsw/loden_lsw.lef``
+     - placing the switch in the chip
+     - none
+     - anything inside, since one obstruction covers the die on M1 to M9 and
+       the Vt layers. VDD and VSS carry the top's whole grid as pin shapes, which
+       makes the file 19 MB. The 8,725 signal pins stand on M4 to M7 at the
+       west, east and bottom edges. It has no antenna data.
+   * - top Liberty, ``loden_lsw/loden_lsw_slow.lib``, ``_fast.lib``
+     - timing the chip with the switch as a block
+     - SS and FF, each with the partitions by their own view of that corner,
+       functional clocks with ``scan_mode`` held at 0
+     - paths inside the partitions, which reach the model only through the
+       partition view's arcs at the partition pins, and power. No TT view is
+       handed off.
+   * - top GDS, ``loden_lsw/loden_lsw.gds``
+     - chip assembly
+     - none
+     - the register files' layout (64 empty cells), bump and pad shapes, and
+       VDD and VSS labels at the top (each partition keeps its own on M6)
+   * - top netlist, ``loden_lsw/loden_lsw.v``
+     - gate-level simulation, equivalence and flat timing
+     - none
+     - the partitions, which are the eight ``lsw_port`` instances
+       ``u_port0`` to ``u_port7`` of the partition netlist's module, the
+       physical-only cells and every supply connection
+   * - top SPEF, ``loden_lsw/loden_lsw_slow.spef``, ``_fast.spef``
+     - the top's parasitics
+     - one extraction for both corners (below)
+     - the nets inside the partitions, which the partition SPEF holds, and the
+       supply nets
+   * - top SDC, ``loden_lsw/constraints/loden_lsw_func.sdc`` and
+       ``loden_lsw_shift.sdc``, with ``loden_lsw/constraints/loden_lsw/``
+     - timing the top with the partitions by their views, as sign-off does
+     - func and shift, every corner
+     - the mean-arrival procedures (below)
+   * - flat SDC, ``loden_lsw/constraints/loden_lsw_flat_func.sdc`` and
+       ``loden_lsw_flat_shift.sdc``, with ``flat/`` and ``lsw_port/`` beside
+       them
+     - timing both levels as one netlist, as ``make flat-timing`` does
+     - func and shift, every corner
+     - the mean-arrival procedures (below)
+   * - bumps, ``loden_lsw/loden_lsw.bumps.toml``
+     - feeding the top's grid in the drop analysis
+     - none
+     - the pads themselves. Only the feed points are given, one every 2 um
+       along the M9 strap under each pad, for 112 VDD and 105 VSS bumps.
 
 Each Liberty view is written in a session that loads only its own corner, from
-``constraints/lsw_port_views.sdc``, which has no driving cells. With several
+``constraints/LEVEL_views.sdc``, which has no driving cells. With several
 corners loaded, the fast view takes the slow clock-to-output delays and hides
 hold misses at the top. ``VIEW_STAGE`` picks the partition database that the
 views come from (``6_final`` by default, ``3_place`` or ``4_1_cts`` for an early
 top).
+
+The flow extracts each final layout once, with the kit's only extraction rules,
+which hold a single process corner. The layer resistance and capacitance of the
+layout scripts are likewise the kit's one set. Each corner's SPEF is therefore
+the same extraction, byte for byte (the manifest shows equal sums), and the
+corners differ only in their Liberty.
+
+Each mode's SDC is handed off as its entry file with the files that it sources,
+in the same folders as in the repository, and not as one inlined file. The flat
+SDC sources the partition's files once for every instance through a procedure,
+which an inlined copy cannot keep, and the copies stay byte for byte the files
+that sign-off and flat timing read. The entry file finds the others from its own
+path, so the ``constraints`` folder can be moved whole, and it must be sourced
+(as ``read_sdc`` does) rather than parsed. The port budgets take their reference
+from ``at_mean_arrival``, which the sign-off command's SDC procedures define and
+the manifest names. It picks the register nearest the mean clock arrival in the
+layout and corner loaded, so a tool without those procedures must give each
+budget its reference pin by hand.
 
 Partition port budgets
 ----------------------
