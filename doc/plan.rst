@@ -22,23 +22,101 @@ Levels
      - module
      - count
      - contents
+     - synthesized cells
      - planned cells
+     - outline
+     - area goal
    * - port partition
      - ``lsw_port``
      - 8 (``u_port0`` to ``u_port7``)
      - lane receive and transmit, reframer, ingress FIFO, egress buffer,
        transmit framer
-     - 34,000 each
+     - 67,276 each
+     - 135,000 each
+     - 120.96 x 181.44 um (21,947 um2)
+     - at most 22,100 um2
    * - top
      - ``loden_lsw``
      - 1
      - the spine (stations, descriptor queues, arbiters, crossbar, registers)
        and the eight partitions as hardened blocks
-     - 32,000 of its own
+     - 33,670 of its own
+     - 64,000 of its own
+     - 349.92 x 793.8 um (277,767 um2)
+     - at most 280,000 um2
+
+The synthesized cells are those of each level's own netlist, with the register
+files and, at the top, the partitions as macros. The sign-off size check leaves
+buffers and ties out, which gives 66,971 and 33,667 cells, and allows 1.5 times
+the planned cells. The outlines are those of runs P5 and T8. The partition is
+sized for 62.3% starting utilization, and the top leaves channels of 9.98 um
+between partitions.
+
+The statement of work estimated 34,000 cells for a partition and 32,000 for the
+spine. The partition synthesizes to about twice its estimate, and its planned
+size is twice that corrected size of about 67,300 cells. The spine came within
+5% of its estimate and keeps 64,000 planned cells.
 
 The word width is the parameter ``WORD_BITS``, 256 as planned. Every FIFO is
 ``WORD_BITS``/64 macros wide, so 256 gives the 64 macros of the chip (four
-128x64 and four 64x64 in each partition).
+128x64 and four 64x64 in each partition). A 128-bit word would carry only
+172.8 Gb/s and miss the 190 Gb/s goal, so the width stays at 256 although the
+partition is twice its estimate.
+
+Cell count by unit
+~~~~~~~~~~~~~~~~~~
+
+The tables below are written by ``make unit-cells`` from each level's
+synthesized netlist. Synthesis flattens a level and names only its registers,
+macros and instantiated cells, so every other cell is counted in the smallest
+unit that holds all the registers it drives. An inverter or buffer on a
+register's output stays with that register, and logic that drives only macro
+pins or output ports goes with what drives it. Cells counted are registers and
+other logic, as the sign-off size check counts them, and the target fails unless
+its totals equal the figures of the level's sign-off report. A second table
+lists the larger groups of logic that are fed by one unit only but counted in
+another.
+
+.. include:: unit_cells_lsw_port.rst
+
+The estimate gave no split by unit. Five parts of the partition hold 59,164 of
+its 66,971 cells, 1.7 times the whole estimate, while the ingress FIFO, the
+egress buffer, the synchronizers and the shared logic hold 7,807. The reasons
+are these:
+
+* Row FIFOs (11,361 cells receive, 12,799 transmit). Each holds eight rows of
+  529 or 528 bits in flops rather than macros (4,232 and 4,224 registers). The
+  rows have no clock gate of their own, so every bit also holds through a
+  multiplexer, and most add an inverter on the flop output (7,024 and 8,471
+  cells).
+* Lane side (14,147 cells). The eight receivers sample each 66-bit block on the
+  falling edge, register it again and keep 58 bits of the block before for the
+  descrambler (1,640 registers with block lock). The bonding holds four 66-bit
+  blocks a lane for the deskew and the 528-bit row register (2,724 registers),
+  and its count includes the descramblers that feed it (604 cells, mostly full
+  adders used as three-input XORs). The transmitter holds the
+  528-bit row and output registers and the scrambler (1,079 registers, 4,428
+  cells).
+* Reframer (8,249 cells of its own). Every cycle it selects a window of three
+  of the eight 66-bit lanes of a 529-bit row, decodes the blocks and places the
+  data blocks in the four 64-bit slots of a word, with multiplexers for every
+  lane and slot. Its count includes the receive row FIFO's read multiplexer
+  (1,972 cells).
+* CRC units (2,091 cells in the receive check, 3,056 in the transmit
+  generator). Both fold 256 data bits a cycle into the 32-bit register through
+  an unrolled XOR matrix and a 32 x 32 loop matrix. The generator adds five
+  stages that step back over the zero tail of a short last word (252 registers
+  against 104), while the check compares with a residue chosen by the byte
+  count.
+* Transmit framer's own logic (7,461 cells, 1,922 registers). It holds two
+  256-bit words, a group of up to five 65-bit blocks and two 520-bit rows, and
+  its row packer can put any block of the group into any of the eight block
+  positions of a row.
+
+.. include:: unit_cells_loden_lsw.rst
+
+The spine counts 33,667 cells. The crossbar is its largest unit (12,690 cells),
+eight 8:1 multiplexers of 262-bit lanes with their output registers (2,096).
 
 Throughput
 ----------
@@ -233,8 +311,16 @@ trades about 550 signals with the centre, and the four ports above the centre
 send theirs across its middle, so about 2,200 wires cross there. Vertical tracks
 on M3, M5 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um, and at half
 use the buses need 2,200 / 32 = 69 um. With the stations beside them the spine
-is about 80 um wide. The die is then about 275 x 610 um. Partitions route on M1
-to M6, the top on M1 to M7, and the top's grid runs on M8 and M9.
+is about 80 um wide.
+
+The die is 349.92 x 793.8 um (277,767 um2, run T8). Its width is two partitions
+of 120.96 um, the 80 um spine and a 14 um strip on each side for the buffers of
+the lane ports. Its height is four partitions of 181.44 um, three channels of
+about 10 um (9.98 um as placed), a 24 um strip at the bottom for the bus, clock
+and reset logic and 14 um at the top. The die was first expected at about
+275 x 610 um, before the partitions were synthesized at twice their estimate and
+the port buffers were added. Partitions route on M1 to M6, the top on M1 to M7,
+and the top's grid runs on M8 and M9.
 
 Clocking
 --------
@@ -288,8 +374,9 @@ Power
 
 The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition and
 2.5% at the top, because the top carries the current of the whole die and the
-drops add. The SRAMs alone draw 32 x 5 mW + 32 x 3 mW = 256 mW over a die of
-about 0.17 mm2, which is 1.5 W/mm2 before the standard cells. The top is fed at
+drops add. The SRAMs alone draw 32 x 5 mW + 32 x 3 mW = 256 mW, which was 1.5 W/mm2
+before the standard cells over the die first expected (about 0.17 mm2) and is
+0.92 W/mm2 over the die as built. The top is fed at
 the chip's bumps, one rail's bumps 50 um apart, and each bump is modelled as
 feed points spread over its 16 um pad on the M9 straps, never as every strap.
 That gives 112 VDD and 105 VSS bumps over the die of 349.92 x 793.8 um. The
