@@ -317,6 +317,69 @@ Block lock, bonding and idles
   row, the row closing a cut frame, CB row forced by received NR, NFC row,
   frame row, idle row.
 
+Bring-up time
+~~~~~~~~~~~~~
+
+The link of a port comes up at most 5,305 lane cycles (13.58 us) after the
+last of these events: the lane reset pin rises, ``phy_rx_ready`` rises, a lane
+loses lock, or a new lane count reaches the lane domain (which restarts
+bonding only). The testbenches wait for every link with this bound and start
+the watchdog of each run at link-up, because the hunt for the block boundary
+depends on the bit position at which each gearbox starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - lane cycles
+     - basis
+   * - reset release
+     - 4
+     - the synchronizer releases at the second edge after the pin rises, and a
+       header is judged two cycles after it is at ``phy_rx_data``
+   * - boundary hunt
+     - 5,200
+     - 65 slips, each after at most 63 headers that look valid and the invalid
+       one, followed by the 16 headers that are held
+   * - block lock
+     - 64
+     - 64 valid headers at the right boundary
+   * - bonding
+     - 37
+     - up to 16 cycles to the next CB row, 4 of skew, 16 to the CB row that
+       aligns, and the aligned register
+   * - total at ``stat_lock`` and ``stat_aligned``
+     - 5,305
+     - 13,580.8 ns
+   * - PORT_STATUS synchronizers (top)
+     - 4
+     - three ``hclk`` cycles
+   * - total at PORT_STATUS
+     - 5,309
+     - 13,591.0 ns
+
+A gearbox that starts at an arbitrary bit position needs up to 65 slips of one
+bit to reach the boundary of a 66-bit block. The gearbox must apply each slip
+within 14 lane cycles, so that the block at the new boundary is the first one
+judged after the held headers. The lane model in the testbenches applies it in
+the next cycle.
+
+We assume this of the far end:
+
+* ``phy_rx_ready`` is high and every block carries a valid sync header from
+  the start of the bring-up.
+* At a wrong boundary no run of 64 headers looks valid, so no lane locks
+  there. In scrambled data a header looks valid with a chance of one half, so a
+  slip typically costs about 18 cycles and the whole hunt about 1,200 cycles
+  (3 us). The bound allows the full 80 cycles a slip.
+* A CB row arrives at least every 16 lane cycles while our idles carry NR, as
+  our own transmitter sends them, and the lanes are skewed by four cycles at
+  most.
+
+The far end must also bond on our transmit before traffic can flow. It sees
+valid headers from our lane reset release on and a CB row every 16 idle rows,
+so it bonds within about 90 lane cycles, well inside the bound.
+
 Native flow control
 ~~~~~~~~~~~~~~~~~~~
 
