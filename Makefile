@@ -306,13 +306,6 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLA
 	python3 $(ROOT)/scripts/flat_gate.py --dir $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --design loden_lsw --pending $(PENDING)
 
-# SCAN SHIFT
-# Every chain of each level's final netlist flushed at the shift period, the top with a model
-# of the partition's chains (about 16 and 11 minutes, so it runs outside CI).
-.PHONY: scan-shift
-scan-shift:
-	scripts/scan_shift.sh lsw_port loden_lsw
-
 # SIGN-OFF
 # Both levels from synthesis to GDS and views, a whole run of the sign-off command at each
 # level (the partition first, since the top reads its report), then the project's own

@@ -3,8 +3,9 @@
 # then checked against the chain plan in tests/scan. The top's trace takes the partition's
 # table for the partition chains.
 SCAN_DIR ?= $(ROOT)/build/scan
+SCAN_THREADS ?= 4
 
-.PHONY: scan-chains
+.PHONY: scan-chains scan-shift
 scan-chains:
 	mkdir -p $(SCAN_DIR)/lsw_port $(SCAN_DIR)/loden_lsw
 	status=0; \
@@ -14,3 +15,9 @@ scan-chains:
 	  --plan $(ROOT)/tests/scan/loden_lsw_chains.txt --partition $(SCAN_DIR)/lsw_port/chains.txt \
 	  --out $(SCAN_DIR)/loden_lsw/chains.txt || status=1; \
 	exit $$status
+
+# SCAN SHIFT
+# Every chain of both levels flushed at the shift period against its trace, the top with a
+# model of the partition's chains (about 16 and 11 minutes, so it runs outside CI).
+scan-shift:
+	SCAN_OUT=$(SCAN_DIR) THREADS=$(SCAN_THREADS) $(ROOT)/scripts/scan_shift.sh lsw_port loden_lsw

@@ -8,8 +8,6 @@ threads=${THREADS:-4}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 port_netlist=${PORT_NETLIST:-$root/build/lsw_port/results/asap7/lsw_port/base/6_final.v}
 top_netlist=${TOP_NETLIST:-$root/build/loden_lsw/results/asap7/loden_lsw/base/6_final.v}
-port_log=${PORT_STITCH_LOG:-$root/build/lsw_port/logs/asap7/lsw_port/base/3_3_place_gp.log}
-top_log=${TOP_STITCH_LOG:-$root/build/loden_lsw/logs/asap7/loden_lsw/base/3_3_place_gp.log}
 levels=${*:-lsw_port loden_lsw}
 mkdir -p "$out"
 
@@ -37,55 +35,24 @@ cell_models() {
   ls "$root"/tb/models/fakeregfile_*.v >> "$list" || return 1
 }
 
-# CHAIN LENGTHS
-# Taken from the stitch log, so that the simulation checks the netlist against what was
-# stitched. Prints one "length clock" line per chain.
-stitched() {
-  local log=$1 chain=$2
-  sed -nE "s/^scan: chain $chain on ([A-Za-z0-9_]+), ([0-9]+) flops.*/\2 \1/p" "$log" | tail -1
-}
-
-chain_table() {
-  local level=$1 log line length clock chain
-  for log in "$port_log" $([ "$level" = loden_lsw ] && echo "$top_log"); do
-    [ -f "$log" ] || { echo "missing stitch log $log"; return 1; }
-  done
-  if [ "$level" = lsw_port ]; then
-    for chain in 0 1 2 3 4; do
-      line=$(stitched "$port_log" $chain)
-      [ -n "$line" ] || { echo "no chain $chain in $port_log"; return 1; }
-      echo "$line"
-    done
-    return 0
-  fi
-
-  # Top chain N (0 to 7) runs through port N's four core chains, then the top's own flops.
-  # Chains 8 to 15 are the ports' lane chains, and chain 16 is the top's hclk chain.
-  local port_core=0
-  for chain in 0 1 2 3; do
-    line=$(stitched "$port_log" $chain)
-    [ -n "$line" ] || { echo "no chain $chain in $port_log"; return 1; }
-    port_core=$((port_core + ${line%% *}))
-  done
-  for chain in 0 1 2 3 4 5 6 7; do
-    line=$(stitched "$top_log" $chain)
-    [ -n "$line" ] || { echo "no chain $chain in $top_log"; return 1; }
-    echo "$((port_core + ${line%% *})) ${line#* }"
-  done
-  line=$(stitched "$port_log" 4)
-  [ -n "$line" ] || { echo "no chain 4 in $port_log"; return 1; }
-  for chain in 0 1 2 3 4 5 6 7; do
-    echo "${line%% *} lane${chain}_clk"
-  done
-  line=$(stitched "$top_log" 16)
-  [ -n "$line" ] || { echo "no chain 16 in $top_log"; return 1; }
-  echo "$line"
+# CHAIN TRACE
+# The expectation comes from the netlist itself. scan_chains.py follows each chain from its
+# scan input to its scan output and writes the table that the bench reads. Exit 1 means the
+# chains differ from the level's plan in tests/scan: the table is still written and the
+# netlist is shifted, but the level fails. Any other exit means there is no table.
+trace() {
+  local level=$1 netlist=$2
+  shift 2
+  mkdir -p "$out/$level"
+  python3 "$root/scripts/scan_chains.py" "$netlist" --plan "$root/tests/scan/${level}_chains.txt" \
+    --out "$out/$level/chains.txt" "$@" > "$out/$level/trace.log" 2>&1
 }
 
 # BUILD AND RUN
 failed=0
 total_passed=0
 total_failed=0
+port_table=""
 for level in $levels; do
   work=$out/$level
   mkdir -p "$work"
@@ -100,7 +67,34 @@ for level in $levels; do
     [ -f "$netlist" ] || reason="missing netlist $netlist"
   done
   [ -z "$reason" ] && ! command -v verilator > /dev/null && reason="verilator not found"
-  [ -z "$reason" ] && ! table=$(chain_table "$level") && reason=${table##*$'\n'}
+  [ -z "$reason" ] && ! command -v python3 > /dev/null && reason="python3 not found"
+
+  # The top's trace and its partition model take the partition's own table.
+  if [ -z "$reason" ] && [ "$level" = loden_lsw ] && [ -z "$port_table" ]; then
+    if [ ! -f "$port_netlist" ]; then
+      reason="missing netlist $port_netlist"
+    elif trace lsw_port "$port_netlist" || [ $? -eq 1 ]; then
+      port_table=$out/lsw_port/chains.txt
+    else
+      reason="no partition chain table, log $out/lsw_port/trace.log"
+    fi
+  fi
+
+  trace_status=0
+  if [ -z "$reason" ]; then
+    if [ "$level" = loden_lsw ]; then
+      trace loden_lsw "$top_netlist" --partition "$port_table"
+    else
+      trace lsw_port "$port_netlist"
+    fi
+    trace_status=$?
+    sed -nE "s/^(FAULT|ERROR|trace|[a-z_]+: [0-9]+ chains)/  \1/p" "$work/trace.log"
+    if [ $trace_status -gt 1 ]; then
+      reason="no chain table, log $work/trace.log"
+    elif [ "$level" = lsw_port ]; then
+      port_table=$work/chains.txt
+    fi
+  fi
   [ -z "$reason" ] && ! reason_cells=$(cell_models) && reason=$reason_cells
   if [ -n "$reason" ]; then
     echo "$level: FAIL ($reason)"
@@ -109,16 +103,15 @@ for level in $levels; do
     continue
   fi
 
-  lengths=$(echo "$table" | awk '{print $1}' | paste -sd,)
-  clocks=$(echo "$table" | awk '{print $2}' | paste -sd,)
-
   # PARTITION MODEL
-  # At the top, lsw_port is a behavioural model whose chains take the partition's stitched
-  # lengths. The partition's own flops are flushed by the lsw_port level, so the top run
-  # covers the top's flops and every wire to and from the partitions' scan ports.
+  # At the top, lsw_port is a behavioural model whose chains take the partition's traced
+  # lengths and polarities and start out holding a mark of their own. The partition's own
+  # flops are flushed by the lsw_port level, so the top run covers the top's flops, every
+  # wire to and from the partitions' scan ports, and the order of the partition chains.
   model_args=""
   if [ "$level" = loden_lsw ]; then
-    model_args=+port_lengths=$(chain_table lsw_port | awk '{print $1}' | paste -sd,)
+    model_args="+port_lengths=$(awk '$1 == "chain" {print $4}' "$port_table" | paste -sd,)"
+    model_args="$model_args +port_inverts=$(awk '$1 == "chain" {print $5}' "$port_table" | paste -sd,)"
   fi
 
   # The netlists have no timescale of their own, and the cell models' timing checks and
@@ -131,7 +124,7 @@ for level in $levels; do
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
       -j "$threads" --top-module "${level}_scan_tb" -Mdir "$work/obj" -o "${level}_scan_tb" \
       -f "$out/cells.f" $netlists \
-      "$root/tests/scan/scan_shift_driver.sv" "$root/tests/scan/${level}_scan_tb.sv" \
+      "$root/tests/scan/scan_mark.sv" "$root/tests/scan/scan_shift_driver.sv" "$root/tests/scan/${level}_scan_tb.sv" \
       > "$work/build.log" 2>&1; then
     grep -m 5 "%Error" "$work/build.log" | sed "s/^/  /"
     echo "$level: FAIL (build failed, log $work/build.log)"
@@ -141,7 +134,7 @@ for level in $levels; do
   fi
   built=$(date +%s)
 
-  "$work/obj/${level}_scan_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} "+lengths=$lengths" "+clocks=$clocks" \
+  "$work/obj/${level}_scan_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} "+chains=$work/chains.txt" \
     $model_args > "$work/sim.log" 2>&1
   status=$?
   finished=$(date +%s)
@@ -149,11 +142,12 @@ for level in $levels; do
   grep -E "^(chain|shifted)" "$work/sim.log" | sed "s/^/  /"
   echo "  build $((built - start)) s, shift $((finished - built)) s"
   counts=$(sed -nE "s/^scan: ([0-9]+) passed, ([0-9]+) failed$/\1 \2/p" "$work/sim.log")
-  if [ $status -eq 0 ] && grep -q "^SCAN PASS" "$work/sim.log" && [ -n "$counts" ]; then
+  grep "^trace:" "$work/sim.log" | sed "s/^/  /"
+  if [ $status -eq 0 ] && [ $trace_status -eq 0 ] && grep -q "^SCAN PASS" "$work/sim.log" && [ -n "$counts" ]; then
     echo "$level: PASS"
   else
     grep -q "^SCAN" "$work/sim.log" || tail -5 "$work/sim.log" | sed "s/^/  /"
-    echo "$level: FAIL (exit $status, log $work/sim.log)"
+    echo "$level: FAIL (exit $status, trace exit $trace_status, log $work/sim.log)"
     failed=1
   fi
   if [ -n "$counts" ]; then

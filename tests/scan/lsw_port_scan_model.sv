@@ -70,21 +70,22 @@ module lsw_port #(
   assign stat_lock        = '0;
   assign stat_aligned     = 1'b0;
 
-  // CHAIN LENGTHS
-  // +port_lengths gives the stitched length of each chain, from chain 0 up.
-  function automatic int stitched_length(int chain);
+  // CHAIN TABLE
+  // +port_lengths and +port_inverts give each chain's traced length and polarity, from chain 0 up.
+  function automatic int traced(string name, int chain);
     string list;
     int    count;
     int    value;
     bit    digits;
-    if (!$value$plusargs("port_lengths=%s", list)) $fatal(1, "no +port_lengths=N,N,N,N,N");
+    if (!$value$plusargs({name, "=%s"}, list)) $fatal(1, "no +%s=N,N,N,N,N", name);
     count = 0;
     value = 0;
     digits = 1'b0;
+    traced = -1;
     for (int index = 0; index <= list.len(); index++) begin
       if (index == list.len() || list[index] == ",") begin
-        if (!digits) $fatal(1, "+port_lengths=%s has an empty entry", list);
-        if (count == chain) stitched_length = value;
+        if (!digits) $fatal(1, "+%s=%s has an empty entry", name, list);
+        if (count == chain) traced = value;
         count++;
         value = 0;
         digits = 1'b0;
@@ -92,37 +93,60 @@ module lsw_port #(
         value = value * 10 + (list[index] - "0");
         digits = 1'b1;
       end else begin
-        $fatal(1, "+port_lengths=%s is not a list of numbers", list);
+        $fatal(1, "+%s=%s is not a list of numbers", name, list);
       end
     end
-    if (count != SCAN_CHAINS) $fatal(1, "+port_lengths has %0d entries for %0d chains", count, SCAN_CHAINS);
-    if (stitched_length < 1) $fatal(1, "+port_lengths gives chain %0d no flops", chain);
+    if (count != SCAN_CHAINS) $fatal(1, "+%s has %0d entries for %0d chains", name, count, SCAN_CHAINS);
+  endfunction
+
+  // Instance name, the last scope above the chain's generate block
+  function automatic string instance_name(string path);
+    int stop;
+    int first;
+    stop = path.len();
+    for (int index = 0; index + 8 <= path.len(); index++) begin
+      if (path.substr(index, index + 7) == ".g_chain") stop = index;
+    end
+    first = 0;
+    for (int index = 0; index < stop; index++) begin
+      if (path[index] == ".") first = index + 1;
+    end
+    return path.substr(first, stop - 1);
   endfunction
 
   // CHAINS
   // Chains 0 to 3 shift on core_clk and chain 4 on lane_clk. Each chain is a circular buffer
-  // of its stitched length, and an odd length returns the data inverted, as the QN-only scan
-  // flops do.
+  // of its traced length that returns the data with its traced polarity. It starts out holding
+  // its mark (package scan_mark), first bit nearest the output, so the top bench can tell from
+  // the scan-out stream which partition chain sits where.
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_chain
     wire  clock = (chain < SCAN_CHAINS - 1) ? core_clk : lane_clk;
     int   length;
     int   position;
+    logic invert;
     logic stage [];
     logic tail;
 
     initial begin
-      length = stitched_length(chain);
+      logic [30:0] mark;
+      length = traced("port_lengths", chain);
+      invert = traced("port_inverts", chain) != 0;
+      if (length < 1) $fatal(1, "+port_lengths gives chain %0d no flops", chain);
+      mark = scan_mark::seed(instance_name($sformatf("%m")), chain);
       stage = new[length];
-      foreach (stage[index]) stage[index] = 1'($urandom);
+      foreach (stage[index]) begin
+        stage[index] = mark[30];
+        mark = scan_mark::step(mark);
+      end
       position = 0;
-      tail = stage[0] ^ length[0];
+      tail = stage[0] ^ invert;
     end
 
     always @(posedge clock) begin
       if (scan_en) begin
         stage[position] = scan_in[chain];
         position = (position + 1 == length) ? 0 : position + 1;
-        tail = stage[position] ^ length[0];
+        tail = stage[position] ^ invert;
       end
     end
 

@@ -15,8 +15,19 @@ module scan_shift_driver #(
   localparam int MIN_OVERLAP = 64;
 
   int    length [CHAINS];
+  bit    inverted [CHAINS];
   string clock_name [CHAINS];
+  string fault [CHAINS];
+  string level_fault;
   int    cycles;
+
+  // Partition chains expected on each chain, nearest the scan input first
+  int    place_chain [$];
+  string place_instance [$];
+  int    place_index [$];
+  int    place_length [$];
+  int    place_after [$];              // flops between the partition chain and the scan output
+  bit    place_inverted [$];
 
   // SHIFT CLOCK
   // Every clock of the block runs from this one, in phase.
@@ -24,38 +35,82 @@ module scan_shift_driver #(
   always #(PERIOD / 2) shift_clk = ~shift_clk;
 
   // CHAIN TABLE
-  // +lengths and +clocks give one comma-separated entry per chain, from chain 0 up.
-  function automatic void split(input string list, output string field [CHAINS], output int count);
-    int first;
-    count = 0;
-    first = 0;
-    for (int index = 0; index <= list.len(); index++) begin
-      if (index == list.len() || list[index] == ",") begin
-        if (count < CHAINS) field[count] = list.substr(first, index - 1);
-        count++;
-        first = index + 1;
-      end
+  // +chains names the table written by scripts/scan_chains.py. The driver reads its chain,
+  // expect and fault lines and skips the rest.
+  function automatic string rest_of(string line, int words);
+    int index;
+    index = 0;
+    for (int word = 0; word < words; word++) begin
+      while (index < line.len() && line[index] == " ") index++;
+      while (index < line.len() && line[index] != " ") index++;
     end
+    while (index < line.len() && line[index] == " ") index++;
+    if (index >= line.len()) return "";
+    return line.substr(index, line.len() - 1 - ((line[line.len() - 1] == "\n") ? 1 : 0));
   endfunction
 
   initial begin
-    string lengths;
-    string clocks;
-    string field [CHAINS];
-    int    count;
+    string path;
+    string line;
+    string kind;
+    string where;
+    string name;
+    int    file;
+    int    chain;
+    int    index;
+    int    flops;
+    int    after;
+    int    invert;
     int    longest;
-    if (!$value$plusargs("lengths=%s", lengths)) $fatal(1, "no +lengths=N,N,...");
-    if (!$value$plusargs("clocks=%s", clocks)) $fatal(1, "no +clocks=NAME,NAME,...");
-    split(lengths, field, count);
-    if (count != CHAINS) $fatal(1, "+lengths has %0d entries for %0d chains", count, CHAINS);
+    bit    listed [CHAINS];
+    if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains=FILE");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    level_fault = "";
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "%s", kind) != 1) continue;
+      case (kind)
+        "chain": begin
+          if ($sscanf(line, "%s %d %s %d %d", kind, chain, name, flops, invert) != 5
+              || chain < 0 || chain >= CHAINS || listed[chain] || flops < 1)
+            $fatal(1, "%s: cannot read '%s'", path, line);
+          listed[chain] = 1'b1;
+          length[chain] = flops;
+          inverted[chain] = invert != 0;
+          clock_name[chain] = name;
+        end
+        "expect": begin
+          if ($sscanf(line, "%s %d %s %d %d %d %d", kind, chain, name, index, flops, after, invert) != 7
+              || chain < 0 || chain >= CHAINS || flops < 1 || after < 0)
+            $fatal(1, "%s: cannot read '%s'", path, line);
+          place_chain.push_back(chain);
+          place_instance.push_back(name);
+          place_index.push_back(index);
+          place_length.push_back(flops);
+          place_after.push_back(after);
+          place_inverted.push_back(invert != 0);
+        end
+        "fault": begin
+          if ($sscanf(line, "%s %s", kind, where) != 2) $fatal(1, "%s: cannot read '%s'", path, line);
+          if (where == "-") begin
+            level_fault = {level_fault, (level_fault == "") ? "" : "; ", rest_of(line, 2)};
+          end else begin
+            chain = where.atoi();
+            if (chain < 0 || chain >= CHAINS) $fatal(1, "%s: cannot read '%s'", path, line);
+            fault[chain] = {fault[chain], (fault[chain] == "") ? "" : "; ", rest_of(line, 2)};
+          end
+        end
+        "design", "port", "segment": ;
+        default: $fatal(1, "%s: cannot read '%s'", path, line);
+      endcase
+    end
+    $fclose(file);
+
     longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      length[chain] = field[chain].atoi();
-      if (length[chain] < 1) $fatal(1, "chain %0d has no length", chain);
+    for (chain = 0; chain < CHAINS; chain++) begin
+      if (!listed[chain]) $fatal(1, "%s has no chain %0d", path, chain);
       longest = (length[chain] > longest) ? length[chain] : longest;
     end
-    split(clocks, clock_name, count);
-    if (count != CHAINS) $fatal(1, "+clocks has %0d entries for %0d chains", count, CHAINS);
     cycles = longest + SPARE_CYCLES;
   end
 
@@ -100,9 +155,43 @@ module scan_shift_driver #(
     $finish;
   end
 
+  // PARTITION CHAIN ORDER
+  // A partition model chain starts out holding its mark. With d flops after it, the first
+  // sample (taken after one shift edge) shows the bit d places up the chain, so mark bit i
+  // appears at sample d - 1 + i. Returns the number of bits that differ.
+  function automatic int mark_errors(int chain, int after, int flops, string block, int index, bit invert);
+    logic [30:0] mark;
+    int          errors;
+    mark = scan_mark::seed(block, index);
+    errors = 0;
+    for (int bit_index = 0; bit_index < flops; bit_index++) begin
+      int sample;
+      sample = after - 1 + bit_index;
+      if (sample >= 0 && sample < cycles && seen[sample][chain] !== (mark[30] ^ invert)) errors++;
+      mark = scan_mark::step(mark);
+    end
+    return errors;
+  endfunction
+
+  // Which known partition chain fills a place, when the expected one does not.
+  function automatic string holder(int place);
+    for (int other = 0; other < place_chain.size(); other++) begin
+      int flops;
+      if (other == place) continue;
+      flops = (place_length[other] < place_length[place]) ? place_length[other] : place_length[place];
+      for (int invert = 0; invert < 2; invert++) begin
+        if (mark_errors(place_chain[place], place_after[place], flops, place_instance[other],
+                        place_index[other], 1'(invert)) == 0)
+          return $sformatf("%s:%0d", place_instance[other], place_index[other]);
+      end
+    end
+    return "no known partition chain";
+  endfunction
+
   // CHECK
   // The delay is found by search rather than assumed, so that a wrong length is reported as
-  // such. Each stage inverts (the scan flops have only QN), so an odd length inverts.
+  // such. The polarity is the traced one: each scan flop inverts (QN only), as does any
+  // inverter on the way.
   function automatic void judge();
     int passed;
     int failed;
@@ -111,13 +200,15 @@ module scan_shift_driver #(
     for (int chain = 0; chain < CHAINS; chain++) begin
       int    measured;
       int    unknown;
-      logic  inverted;
-      bit    expect_inverted;
+      int    places;
+      int    in_place;
+      logic  polarity_seen;
       string verdict;
       string reason;
+      string order;
 
       measured = -1;
-      inverted = 1'b0;
+      polarity_seen = 1'b0;
       for (int lag = 1; lag + MIN_OVERLAP <= cycles && measured < 0; lag++) begin
         logic polarity;
         bit   match;
@@ -128,7 +219,7 @@ module scan_shift_driver #(
         end
         if (match) begin
           measured = lag;
-          inverted = polarity;
+          polarity_seen = polarity;
         end
       end
 
@@ -138,22 +229,40 @@ module scan_shift_driver #(
         if ($isunknown(seen[cycle][chain])) unknown++;
       end
 
-      expect_inverted = length[chain] % 2;
       reason = "";
       if (measured < 0) reason = "pattern never returned";
       else if (measured != length[chain]) reason = $sformatf("returned after %0d shifts", measured);
-      else if (inverted !== expect_inverted) reason = "wrong polarity";
+      else if (polarity_seen !== inverted[chain]) reason = "wrong polarity";
       if (unknown > 0) reason = {reason, (reason == "") ? "" : ", ", $sformatf("%0d unknown bits", unknown)};
+
+      places = 0;
+      in_place = 0;
+      for (int place = 0; place < place_chain.size(); place++) begin
+        if (place_chain[place] != chain) continue;
+        places++;
+        if (mark_errors(chain, place_after[place], place_length[place], place_instance[place],
+                        place_index[place], place_inverted[place]) == 0) begin
+          in_place++;
+        end else begin
+          reason = {reason, (reason == "") ? "" : ", ",
+                    $sformatf("%s:%0d not in place, %s there", place_instance[place], place_index[place],
+                              holder(place))};
+        end
+      end
+      order = (places == 0) ? "-" : $sformatf("%0d of %0d", in_place, places);
+      if (fault[chain] != "") reason = {reason, (reason == "") ? "" : ", ", "trace: ", fault[chain]};
+
       verdict = (reason == "") ? "PASS" : "FAIL";
       if (reason == "") passed++;
       else failed++;
 
-      $display("chain %2d  %-10s  length %6d  measured %6d  %-9s  %s%s", chain, clock_name[chain],
-               length[chain], measured, (measured < 0) ? "-" : (inverted ? "inverted" : "true"),
+      $display("chain %2d  %-10s  length %6d  measured %6d  %-9s  order %-7s  %s%s", chain, clock_name[chain],
+               length[chain], measured, (measured < 0) ? "-" : (polarity_seen ? "inverted" : "true"), order,
                verdict, (reason == "") ? "" : {" (", reason, ")"});
     end
+    if (level_fault != "") $display("trace: %s", level_fault);
     $display("shifted %0d cycles of %.1f ns", cycles, PERIOD);
-    $display("SCAN %s", (failed == 0) ? "PASS" : "FAIL");
+    $display("SCAN %s", (failed == 0 && level_fault == "") ? "PASS" : "FAIL");
     $display("scan: %0d passed, %0d failed", passed, failed);
   endfunction
 
