@@ -7,12 +7,25 @@ import sys
 import pending_rows
 
 WORDS = ["design", "mode", "corner", "sdc"]
-COUNTS = ["partitions", "unannotated_drivers", "core_clk_registers"]
+COUNTS = ["partitions", "unannotated_drivers", "sdc_exceptions", "core_clk_registers"]
 TIMES = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
          "core_clk_latency_min_ps", "core_clk_latency_max_ps", "core_clk_latency_mean_ps",
          "core_clk_skew_ps", "core_clk_path_skew_setup_ps", "core_clk_path_skew_hold_ps"]
-REQUIRED = WORDS + COUNTS + TIMES + ["setup_path_1", "hold_path_1"]
-PATH_KEY = re.compile(r"(setup|hold)_path_([1-9]\d*)")
+SECTIONS = {
+    "run": ["design", "mode", "corner"],
+    "netlists and parasitics": ["partitions", "unannotated_drivers"],
+    "constraints": ["sdc", "sdc_exceptions", "partition_exceptions"],
+    "slack": ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"],
+    "worst paths": ["setup_path_1", "hold_path_1"],
+    "paths over partition pins": ["crossing_setup_path_1", "crossing_hold_path_1"],
+    "core clock": ["core_clk_registers", "core_clk_latency_min_ps", "core_clk_latency_max_ps",
+                   "core_clk_latency_mean_ps", "core_clk_skew_ps",
+                   "core_clk_path_skew_setup_ps", "core_clk_path_skew_hold_ps"],
+}
+REQUIRED = [key for keys in SECTIONS.values() for key in keys]
+PATH_KEY = re.compile(r"((?:crossing_)?(?:setup|hold))_path_([1-9]\d*)")
+PATH_GROUPS = ["setup", "hold", "crossing_setup", "crossing_hold"]
+PARTITION_KEY = re.compile(r"partition_exceptions_(\S+)")
 NUMBER = r"[-+]?\d+(?:\.\d+)?"
 
 # Limits on the core clock tree, over both levels.
@@ -30,7 +43,8 @@ def read_report(path, mode, corner, design):
     if not os.path.isfile(path):
         raise GateError(f"missing report {path}")
     report = {}
-    paths = {"setup": {}, "hold": {}}
+    paths = {group: {} for group in PATH_GROUPS}
+    partition_exceptions = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -41,28 +55,39 @@ def read_report(path, mode, corner, design):
                 raise GateError(f"{path}:{number}: unparsed line: {line!r}")
             match = PATH_KEY.fullmatch(key)
             if match:
-                check, index = match.group(1), int(match.group(2))
+                group, index = match.group(1), int(match.group(2))
+                if index in paths[group]:
+                    raise GateError(f"{path}:{number}: {key} given twice")
                 if value == "none" and index == 1:
-                    paths[check][index] = None
+                    paths[group][index] = None
                     continue
                 fields = value.split()
                 if len(fields) != 3 or not re.fullmatch(NUMBER, fields[0]):
                     raise GateError(f"{path}:{number}: unparsed line: {line!r}")
-                if index in paths[check]:
-                    raise GateError(f"{path}:{number}: {key} given twice")
-                paths[check][index] = (float(fields[0]), fields[1], fields[2])
+                paths[group][index] = (float(fields[0]), fields[1], fields[2])
                 continue
-            if key not in REQUIRED:
+            match = PARTITION_KEY.fullmatch(key)
+            if match:
+                if not value.isdigit():
+                    raise GateError(f"{path}:{number}: {key} {value!r} is not a count")
+                if match.group(1) in partition_exceptions:
+                    raise GateError(f"{path}:{number}: {key} given twice")
+                partition_exceptions[match.group(1)] = int(value)
+                continue
+            if key not in WORDS + COUNTS + TIMES:
                 raise GateError(f"{path}:{number}: unparsed line: {line!r}")
             if key in report:
                 raise GateError(f"{path}:{number}: {key} given twice")
             report[key] = value
-    for check in paths:
-        if paths[check]:
-            report[f"{check}_path_1"] = paths[check].get(1)
-    missing = [key for key in REQUIRED if key not in report]
-    if missing:
-        raise GateError(f"{path}: missing {', '.join(missing)}")
+    for group in paths:
+        if 1 in paths[group]:
+            report[f"{group}_path_1"] = paths[group][1]
+    if partition_exceptions:
+        report["partition_exceptions"] = partition_exceptions
+    for section, keys in SECTIONS.items():
+        missing = [key for key in keys if key not in report]
+        if missing:
+            raise GateError(f"{path}: missing section {section} ({', '.join(missing)})")
 
     for key in COUNTS:
         if not report[key].isdigit():
@@ -75,8 +100,12 @@ def read_report(path, mode, corner, design):
     for key, expected in [("design", design), ("mode", mode), ("corner", corner)]:
         if report[key] != expected:
             raise GateError(f"{path}: {key} is {report[key]!r}, not {expected!r}")
-    report["paths"] = {check: [paths[check][index] for index in sorted(paths[check])
-                               if paths[check][index]] for check in paths}
+    for group in paths:
+        indices = sorted(paths[group])
+        if indices != list(range(1, len(indices) + 1)):
+            raise GateError(f"{path}: {group} paths are numbered {indices}")
+    report["paths"] = {group: [paths[group][index] for index in sorted(paths[group])
+                               if paths[group][index]] for group in paths}
     return report
 
 
@@ -119,6 +148,16 @@ def judge(reports, waivers):
             faults.append(f"{mode}/{corner}: no partition instance")
         if not report["core_clk_registers"]:
             faults.append(f"{mode}/{corner}: no core_clk register")
+        counts = report["partition_exceptions"]
+        if len(counts) != report["partitions"]:
+            faults.append(f"{mode}/{corner}: exception counts for {len(counts)} of "
+                          f"{report['partitions']} partition instances")
+        if len(set(counts.values())) > 1 or not any(counts.values()):
+            listed = ", ".join(f"{instance} {count}" for instance, count in sorted(counts.items()))
+            faults.append(f"{mode}/{corner}: partition instances got unequal or no exceptions ({listed})")
+        for check in ("setup", "hold"):
+            if not report["paths"][f"crossing_{check}"]:
+                faults.append(f"{mode}/{corner}: no {check} path over a partition pin")
 
     # SLACK
     for (mode, corner), report in reports.items():
@@ -188,6 +227,11 @@ def main():
               f"to {report['core_clk_latency_max_ps']:g} ps (mean {report['core_clk_latency_mean_ps']:g}), "
               f"skew {report['core_clk_skew_ps']:g} ps over {report['core_clk_registers']} registers, "
               f"{report['core_clk_path_skew_setup_ps']:g} ps on timed paths")
+        for check in ("setup", "hold"):
+            crossing = report["paths"][f"crossing_{check}"]
+            if crossing:
+                print(f"  worst {check} over a partition pin: {crossing[0][0]:g} ps, "
+                      f"{crossing[0][1]} to {crossing[0][2]}")
     faults, notes = judge(reports, waivers)
     for note in notes:
         print(f"  note: {note}")

@@ -91,28 +91,27 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 add sdc $::env(FLAT_SDC)
 
-# PARTITION EXCEPTIONS
-# The top's constraints leave the crossings inside a partition to the partition's own,
-# which the flat netlist does not read. They are set again here for each instance, with
-# the lane clock that reaches its lane_clk pin, and the register files get the partition's
-# doubled cell derate because they have a typical view only.
-set core_clock [get_clocks core_clk]
-foreach instance $instances {
-  set lane_clock [get_property [get_pins $instance/lane_clk] clocks]
-  if {[llength $lane_clock] != 1} {
-    error "$instance/lane_clk carries [llength $lane_clock] clocks"
-  }
-  set_max_delay 740 -ignore_clock_latency -from $lane_clock -to $core_clock
-  set_false_path -hold -from $lane_clock -to $core_clock
-  set_max_delay 2560 -ignore_clock_latency -from $core_clock -to $lane_clock
-  set_false_path -hold -from $core_clock -to $lane_clock
-  set pointers [get_cells [list $instance/u_tx_fifo.u_write_pointer_sync.stage1* \
-                            $instance/u_rx_fifo.u_read_pointer_sync.stage1*]]
-  set_max_delay 740 -ignore_clock_latency -from $core_clock -to $pointers
+# PARTITION CONSTRAINTS
+# The flat SDC sources the partition's own files under each instance. A plain top SDC
+# would leave the crossings inside the partitions unbounded, so it stops the run.
+if {![llength [info commands partition_exception_counts]]} {
+  error "$::env(FLAT_SDC) does not constrain the partition instances"
 }
-set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
-set_timing_derate -cell_delay -early 0.90 $register_files
-set_timing_derate -cell_delay -late 1.10 $register_files
+set counts [partition_exception_counts]
+foreach instance $instances {
+  if {![dict exists $counts $instance]} {
+    error "$::env(FLAT_SDC) does not constrain $instance"
+  }
+  add partition_exceptions_$instance [dict get $counts $instance]
+}
+
+set written [file join [file dirname $::env(FLAT_REPORT)] flat.sdc]
+write_sdc -no_timestamp $written
+set channel [open $written]
+set exceptions [regexp -all -line {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\M} [read $channel]]
+close $channel
+add sdc_exceptions $exceptions
+note "constraints as read in $written"
 
 # SLACK
 add setup_wns_ps [reported_number {report_worst_slack -max -digits 2}]
@@ -122,34 +121,42 @@ add hold_tns_ps [reported_number {report_tns -min -digits 2}]
 
 # WORST PATHS
 # One path to an endpoint, worst first over every path group; the log gets them in full.
-set path_count 5
-foreach {check delay} {setup max hold min} {
-  set ends [find_timing_paths -path_delay $delay -group_path_count $path_count \
-              -endpoint_path_count 1 -sort_by_slack]
-  set ranked {}
-  foreach end $ends {
-    lappend ranked [list [get_property $end slack] \
-                      [get_full_name [get_property $end startpoint]] \
-                      [get_full_name [get_property $end endpoint]]]
+proc add_worst_paths {prefix count options} {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count $count \
+                -endpoint_path_count 1 -sort_by_slack {*}$options]
+    set ranked {}
+    foreach end $ends {
+      lappend ranked [list [get_property $end slack] \
+                        [get_full_name [get_property $end startpoint]] \
+                        [get_full_name [get_property $end endpoint]]]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+    set index 0
+    foreach path $ranked {
+      lassign $path slack start end
+      add ${prefix}${check}_path_[incr index] "[ps $slack] $start $end"
+    }
+    if {$index == 0} {
+      add ${prefix}${check}_path_1 none
+    }
+    puts "WORST $prefix$check PATHS"
+    report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+      -sort_by_slack -fields {slew capacitance fanout} -digits 2 {*}$options
   }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]]
-  set index 0
-  foreach path $ranked {
-    lassign $path slack start end
-    add ${check}_path_[incr index] "[ps $slack] $start $end"
-  }
-  if {$index == 0} {
-    add ${check}_path_1 none
-  }
-  puts "WORST $check PATHS"
-  report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
-    -sort_by_slack -fields {slew capacitance fanout} -digits 2
 }
+
+add_worst_paths {} 5 {}
+
+# Paths over a partition pin, in or out of an instance or between two of them.
+set partition_pins [get_pins [lmap instance $instances {string cat $instance /*}]]
+add_worst_paths crossing_ 10 [list -through $partition_pins]
 
 # CORE CLOCK LATENCY
 # Every edge-triggered register on core_clk at both levels, clock gates and register files
 # left out. A register's latency is midway between its early and late arrival, less the
 # time of the source edge that triggers it, as in the sign-off helper's mean arrival.
+set core_clock [get_clocks core_clk]
 set period [get_property $core_clock period]
 set latencies {}
 foreach {edge start} [list ^ 0.0 v [expr {$period / 2}]] {
