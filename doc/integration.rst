@@ -191,10 +191,15 @@ In its own frame (R0) the partition has its outward pins on the west edge and
 its spine pins on the east edge.
 
 * West edge: the receive pins (``phy_rx_data``, ``phy_rx_ready``,
-  ``phy_rx_slip``) in lane order in the upper half, and the transmit pins
-  (``phy_tx_data``) in lane order in the lower half, on M4 and M6 alternately.
+  ``phy_rx_slip``) in the upper 60% of the edge, and the transmit pins
+  (``phy_tx_data``) in lane order in the rest, on M4 and M6 alternately.
   Receive and transmit logic are placed apart in the partition, and a band per
-  lane made the two cross (run P1).
+  lane made the two cross (run P1). The receive lanes stand in the order 0, 3,
+  6, 1, 4, 7, 2, 5 from the top, because the reframer reads lanes k, k+3 and
+  k+6 into window slot k. In lane order those multiplexers ran across the whole
+  receive half and the global route overflowed there by 2,898 tracks (P5); in
+  slot order, with the larger receive share, 148 tracks remained at global
+  route in the same flow (``runs/d_routability.rst``).
 * East edge: the spine pins in the order of the crossbar bit slices from top to
   bottom, on M4 and M6, with ``lane_clk`` and ``lane_rst_n`` below them, where
   the lane clock's trunk arrives from the bottom edge.
@@ -287,16 +292,54 @@ Test
 
 The partition has five scan chains: 0 to 3 on ``core_clk`` and 4 on
 ``lane_clk``. At the top, chain k (0 to 7) runs through the four core chains of
-port k and an eighth of the spine's core flops, chains 8 to 15 are the lane
-chains of ports 0 to 7, and chain 16 runs through the ``hclk`` flops. Shift runs
-at 10 ns on every clock with ``scan_mode`` and ``scan_en`` high.
+port k in the order 0 to 3 and then through an eighth of the spine's core flops,
+chains 8 to 15 are the lane chains of ports 0 to 7, and chain 16 runs through
+the ``hclk`` flops. Shift runs at 10 ns on every clock with ``scan_mode`` and
+``scan_en`` high. The counts below are traced in the final netlists of runs P5
+(partition) and T8 (top).
 
-``make scan-shift`` flushes every chain. The partition's run shifts its final
-netlist. At the top, the run uses the top's final netlist with a behavioural
-``lsw_port`` whose five chains are delays of the partition's stitched lengths,
-each stage inverting as the QN-only scan flops do. It flushes every flop of the
-top and every wire between the top's scan ports, the partitions' scan pins and
-the top's chain segments, and checks the length and polarity of all 17 chains.
-The partitions' own flops are flushed only by the partition's run, and the
-order in which a port's four core chains join a top chain is not checked, since
-a wrong order keeps the length.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops
+     - longest chain
+     - shift and capture per pattern at 100 MHz
+   * - ``lsw_port``
+     - 5
+     - 21,553
+     - 9,716 flops (chain 4)
+     - 97.17 us
+   * - ``loden_lsw``
+     - 17
+     - 10,046 of its own
+     - 13,042 flops (chains 0 to 6)
+     - 130.43 us
+
+A pattern takes one shift of 10 ns per flop of the longest chain and one
+capture cycle, with the unload of each pattern overlapping the load of the
+next. The core chains of the partition hold 2,957 to 2,960 flops, so its lane
+chain sets the partition's time, and at the top the core chains set it. The
+two stages of each reset synchronizer (four flops at each level) have no scan.
+
+``make scan-chains`` traces both levels. ``scripts/scan_chains.py`` follows
+each chain from its ``scan_in`` port through the scan flops (SI to QN), buffers,
+inverters and lockup latches to its ``scan_out`` port, and at the top through
+each partition instance's scan pins, where it takes the partition's own traced
+chain. It writes each chain's length, polarity and sequence of partition
+chains, and fails if a chain breaks or forks, if a scan flop is on no chain, if
+a falling-edge flop follows a rising-edge one, or if a chain's clock or order
+of partition chains differs from the chain plan in ``tests/scan``.
+
+``make scan-shift`` flushes every chain against that trace. The partition's run
+shifts its final netlist. At the top, the run uses the top's final netlist with
+a behavioural ``lsw_port`` whose five chains are delays of the traced lengths
+and polarities. It flushes every flop of the top and every wire between the
+top's scan ports, the partitions' scan pins and the top's chain segments, and
+checks the length and polarity of all 17 chains. Each model chain starts out
+holding a pseudo-random mark derived from its instance name and chain index,
+and the bench checks that every mark leaves the top's scan output at the place
+the plan gives it. A port whose core chains join in another order therefore
+fails, although the length is unchanged. The partitions' own flops are flushed
+only by the partition's run.

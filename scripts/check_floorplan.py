@@ -444,16 +444,24 @@ def check_partition(design, settings, sizes, synthesized_area, report):
     report.check(len(east) == len(spine_pins), f"spine pins on the east edge ({len(east)} of {len(spine_pins)})")
     layers = {p["layer"] for p in design["pins"].values() if p["layer"]}
     report.check(layers <= {"M4", "M6"}, f"pins on M4 and M6 ({sorted(layers)})")
-    # Receive pins fill the upper half and transmit pins the lower half, each in eight lane
-    # bands with lane 0 at the top, and the lane clock and reset take the micron between.
-    middle = (y0 + y1) / 2
-    band = (y1 - 1.0 - middle - 0.5) / 8
+    # Receive pins fill the upper 60% in eight lane bands grouped by reframer window slot
+    # (lanes 0 3 6 1 4 7 2 5 from the top), transmit pins the rest in lane order, and the
+    # lane clock and reset take the micron between.
+    middle = y0 + 0.4 * (y1 - y0)
+    receive_band = (y1 - 1.0 - middle - 0.5) / 8
+    transmit_band = (middle - 0.5 - y0 - 1.0) / 8
+    receive_order = [0, 3, 6, 1, 4, 7, 2, 5]
     misplaced = 0
     for name, pin in lane_pins.items():
         bit = int(re.search(r"\[(\d+)\]", name).group(1))
         lane = bit if name.startswith(("phy_rx_ready", "phy_rx_slip")) else bit // 66
         y = pin["place"][1] / unit if pin["place"] else -1
-        top = (y1 - 1.0 if name.startswith("phy_rx_") else middle - 0.5) - lane * band
+        if name.startswith("phy_rx_"):
+            band = receive_band
+            top = y1 - 1.0 - receive_order.index(lane) * band
+        else:
+            band = transmit_band
+            top = middle - 0.5 - lane * band
         if not top - band - 0.1 <= y <= top + 0.1:
             misplaced += 1
     report.check(misplaced == 0, f"lane pins in their lane's band, receive above transmit ({misplaced} outside)")

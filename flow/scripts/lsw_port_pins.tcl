@@ -42,17 +42,21 @@ proc bus_bits {name first last} {
 }
 
 # WEST EDGE
-# Receive pins take the upper half and transmit pins the lower half, each in lane order
-# with lane 0 at the top, so that they face the receive and transmit logic that the placer
-# puts there and no lane's wires cross another's.
+# Receive pins take the upper 60% and transmit pins the rest, so that they face the
+# receive and transmit logic that the placer puts there. The reframer reads lanes k, k+3
+# and k+6 into window slot k, so the receive lanes are grouped by slot (0 3 6, 1 4 7,
+# 2 5). In lane order those multiplexers spanned the whole receive half, and global
+# routing overflowed on M3 and M5 across it. Transmit pins stay in lane order.
 set receive {}
 set transmit {}
-for {set lane 0} {$lane < 8} {incr lane} {
+foreach lane {0 3 6 1 4 7 2 5} {
   lappend receive {*}[bus_bits phy_rx_data [expr {66 * $lane}] [expr {66 * $lane + 65}]] \
     "phy_rx_ready\[$lane\]" "phy_rx_slip\[$lane\]"
+}
+for {set lane 0} {$lane < 8} {incr lane} {
   lappend transmit {*}[bus_bits phy_tx_data [expr {66 * $lane}] [expr {66 * $lane + 65}]]
 }
-set middle [expr {($die_top + $die_bottom) / 2}]
+set middle [expr {$die_bottom + 0.4 * ($die_top - $die_bottom)}]
 place_column $receive $die_left [expr {$die_top - 1.0}] [expr {$middle + 0.5}]
 place_column $transmit $die_left [expr {$middle - 0.5}] [expr {$die_bottom + 1.0}]
 
