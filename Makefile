@@ -158,27 +158,6 @@ $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-# PICTURES
-define picture_rule
-runs/$(1)_place.png: $(call results,$(1))/3_place.odb
-	mkdir -p $(BUILD_$(1))/pictures
-	DATABASE=$$< DEF_FILE=$(BUILD_$(1))/pictures/3_place.def \
-	  $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/write_def.tcl > $(BUILD_$(1))/pictures/write_def.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_$(1))/pictures/3_place.def IMAGE=$(ROOT)/$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LEF_FILES="$(MACRO_LEFS_$(1))" $(PICTURE_TOOL) -exit $(ROOT)/flow/scripts/save_picture.tcl \
-	  > $(BUILD_$(1))/pictures/picture.log 2>&1
-endef
-$(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
-
-define route_picture_rule
-runs/$(1)_route.png: $(BUILD_$(1))/final/6_final.def
-	mkdir -p $(BUILD_$(1))/pictures
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE=$(ROOT)/$$@ PLATFORM_DIR=$(PLATFORM_DIR) SHOW_WIRES=1 \
-	  LEF_FILES="$(MACRO_LEFS_$(1))" $(PICTURE_TOOL) -exit $(ROOT)/flow/scripts/save_picture.tcl \
-	  > $(BUILD_$(1))/pictures/route_picture.log 2>&1
-endef
-$(foreach level,$(LEVELS),$(eval $(call route_picture_rule,$(level))))
-
 # OWN CHECKS
 # Measurements that the sign-off command does not make.
 .PHONY: netlist-check-tests reset-sim-rtl reset-sim latency-sim gated-share vt-share idle-power
