@@ -22,6 +22,10 @@ set reset_pins [get_ports {core_rst_n lane*_rst_n hresetn}]
 set_max_delay 2560 -ignore_clock_latency -from $reset_pins -to [all_registers]
 set_false_path -hold -from $reset_pins
 
+# Each lane reset pin also holds its partition's slip outputs low by itself (see the
+# partition's constraints), through to the slip ports.
+set_max_delay 2560 -ignore_clock_latency -from [get_ports lane*_rst_n] -to [get_ports {phy*_rx_slip[*]}]
+
 # The partitions' reset pins lead to their own reset synchronizers, which the partition
 # views do not time, so the pins themselves end the reset paths at the top.
 set_max_delay 2560 -ignore_clock_latency -from $reset_pins -to [get_pins {u_port*/core_rst_n u_port*/lane_rst_n}]

@@ -18,3 +18,7 @@ source $constraints/loden_lsw/derates.sdc
 set reset_pins [get_ports {core_rst_n lane*_rst_n hresetn}]
 set_max_delay 740 -ignore_clock_latency -from $reset_pins -to [all_registers]
 set_false_path -hold -from $reset_pins
+
+# Each lane reset pin also holds its partition's slip outputs low by itself (see the
+# partition's constraints), through to the slip ports.
+set_max_delay 740 -ignore_clock_latency -from [get_ports lane*_rst_n] -to [get_ports {phy*_rx_slip[*]}]

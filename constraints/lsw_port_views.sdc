@@ -21,6 +21,11 @@ set reset_pins [get_ports {core_rst_n lane_rst_n}]
 set_max_delay 740 -ignore_clock_latency -from $reset_pins -to [all_registers]
 set_false_path -hold -from $reset_pins
 
+# The lane reset pin also holds the slip outputs low by itself, so that the gearbox never
+# sees a slip from the power-up state of the lane registers. The gearbox acts on a slip
+# only after the reset ends, so the same bound as to the registers covers that path.
+set_max_delay 740 -ignore_clock_latency -from [get_ports lane_rst_n] -to [get_ports {phy_rx_slip[*]}]
+
 # SCAN ENABLE
 # As in the flow: bounded by the shift period, since it is 0 in functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]

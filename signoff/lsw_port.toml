@@ -56,8 +56,8 @@ load_ff = 4.0
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes_core", "u_rx_core.xoff_request", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray", "link_up_held"]
-reason = "Gray-coded FIFO pointers, the lane count held while the port is disabled, the XOFF request and the link level, each from one register into a two-stage synchronizer"
+from = ["lanes_core", "u_rx_core.xoff_request", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray", "u_rx_fifo.read_held", "u_tx_fifo.read_held", "link_up_held"]
+reason = "Gray-coded FIFO pointers, each FIFO's read-side reset level, the lane count held while the port is disabled, the XOFF request and the link level, each from one register into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
