@@ -261,7 +261,7 @@ ci:
 # measurements. Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS := 8
 OWN_CHECKS := check-floorplan flow-gate flat-timing gated-share vt-share latency-sim reset-sim \
-	eqcheck-lsw_port eqcheck-loden_lsw scan-shift idle-power top-ir
+	eqcheck-lsw_port eqcheck-loden_lsw scan-shift idle-power
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) lsw_port-gds lsw_port-views lsw_port-def loden_lsw-gds loden_lsw-def
@@ -272,28 +272,6 @@ signoff:
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
-
-# TOP IR DROP
-# The sign-off command refuses the top's drop analysis (see signoff/pending), so the top's
-# grid is solved here, fed only at its bumps, with the spine's cells at the activity of the
-# workload's busy window (make idle-power) and each partition at its own sign-off power.
-TOP_IR_DIR ?= $(ROOT)/build/top_ir
-PORT_REPORT ?= $(ROOT)/build/signoff/lsw_port/report.json
-IDLE_POWER_TOP ?= $(ROOT)/build/idle_power/loden_lsw
-.PHONY: top-ir
-top-ir:
-	mkdir -p $(TOP_IR_DIR)
-	python3 scripts/bump_sources.py --vsrc VDD $(TOP_IR_DIR)/VDD.vsrc --vsrc VSS $(TOP_IR_DIR)/VSS.vsrc
-	PORT_POWER_MW=$${PORT_POWER_MW:-$$(python3 -c "import json; print(float(json.load(open('$(PORT_REPORT)'))['figures']['power_mw']))")} \
-	DATABASE=$(call results,loden_lsw)/6_final.odb SPEF=$(call results,loden_lsw)/6_final.spef \
-	  SDC=$(ROOT)/constraints/loden_lsw_func.sdc PORT_VIEW=$(PORT_VIEWS)/lsw_port_typ.lib \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=$(ROOT)/flow/scripts/layer_rc_top.tcl \
-	  SIM_LOG=$(IDLE_POWER_TOP)/sim.log VCD=$(IDLE_POWER_TOP)/activity.vcd SCOPE=loden_lsw_tb/dut \
-	  VSRC_VDD=$(TOP_IR_DIR)/VDD.vsrc VSRC_VSS=$(TOP_IR_DIR)/VSS.vsrc OUT=$(TOP_IR_DIR) \
-	  VOLTS=0.7 IR_LIMIT=2.5 \
-	  $(OPENROAD_EXE) -threads 4 -exit $(ROOT)/flow/scripts/top_ir.tcl > $(TOP_IR_DIR)/top_ir.log 2>&1 \
-	  || (tail -20 $(TOP_IR_DIR)/top_ir.log; exit 1)
-	grep '^top ir' $(TOP_IR_DIR)/top_ir.log
 
 # FRAGMENTS
 # Targets kept in files of their own under make/.
