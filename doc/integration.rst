@@ -197,9 +197,9 @@ its spine pins on the east edge.
   lane made the two cross (run P1). The receive lanes stand in the order 0, 3,
   6, 1, 4, 7, 2, 5 from the top, because the reframer reads lanes k, k+3 and
   k+6 into window slot k. In lane order those multiplexers ran across the whole
-  receive half and the global route overflowed there by 2,898 tracks (P5); in
-  slot order, with the larger receive share, 148 tracks remained at global
-  route in the same flow (``runs/d_routability.rst``).
+  receive half and the global route overflowed there by 2,898 tracks (P5). In
+  slot order, with the larger receive share, P6 overflows by 1,390 tracks
+  (2,151 in lane order on the same netlist, ``runs/d_routability.rst``).
 * East edge: the spine pins in the order of the crossbar bit slices from top to
   bottom, on M4 and M6, with ``lane_clk`` and ``lane_rst_n`` below them, where
   the lane clock's trunk arrives from the bottom edge.
