@@ -20,5 +20,7 @@ set_max_delay 740 -ignore_clock_latency -from $reset_pins -to [all_registers]
 set_false_path -hold -from $reset_pins
 
 # Each lane reset pin also holds its partition's slip outputs low by itself (see the
-# partition's constraints), through to the slip ports.
-set_max_delay 740 -ignore_clock_latency -from [get_ports lane*_rst_n] -to [get_ports {phy*_rx_slip[*]}]
+# partition's constraints), through to the slip ports. The lane reset ports enter at the
+# bottom edge, up to 700 um from a slip port, and the gearbox reads slip only after the
+# reset ends, which is held for at least 32 lane cycles, so 10 ns bounds the path.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports lane*_rst_n] -to [get_ports {phy*_rx_slip[*]}]
