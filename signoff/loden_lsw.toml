@@ -1,9 +1,11 @@
 include = ["signoff/loden_lsw.limits.toml", "signoff/loden_lsw.bumps.toml"]
 design = "designs/loden_lsw.json"
+# The timing audit of the top ran past 60 minutes at 3 (runs S5 and the audit run on T8),
+# mostly in its per-port census of the 8,695 port bits.
+patience = 9
 
 [vars]
 build = "build"
-patience = 3
 
 [files]
 synth = "$build/loden_lsw/synth/1_2_yosys.v"
