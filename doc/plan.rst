@@ -412,3 +412,24 @@ netlist equal to the final one, and both levels reach GDS from the committed
 scripts. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in its
 commit.
+
+One such step followed (commit ``b46374a``), with these reasons:
+
+* The top's gate-level runs in sign-off run S5 stopped at time 0 on an
+  assertion from random and all-ones starts. Every assertion now waits until
+  its domain's reset has been applied once. This part is simulation-only, and
+  the equivalence checker shows the netlists unchanged by it.
+* The same runs locked about 2,700 ns late from random starts: the slip
+  register's power-up value reached the gearbox before the lane reset
+  synchronizer was cleared. The lane reset pin now holds ``phy_rx_slip`` low
+  itself.
+* The row FIFO's reset relied on the read side's reset arriving before the
+  write pointer stepped back, which two synchronizers do not guarantee. The
+  read side now tells the write side of its reset through a synchronizer, and
+  the write side clears its pointer and writes again only as that says.
+* The partition bench's lane reset run, which resets the lane side alone in
+  traffic at several phases, found rows of a frame from before the reset sent
+  after it (the transmit framer held them while its FIFO was in reset) and a
+  second drop count for one partly received frame (the reframer cut a whole
+  frame and reopened another while the link was down). Both are fixed at those
+  units.
