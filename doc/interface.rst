@@ -88,13 +88,19 @@ Lane reset of port p
   (``evt_rx_drop``). A frame partly sent is cut. While the lane reset is
   asserted, ``phy_tx_data`` of port p carries all zeros (invalid sync headers),
   so the far end loses block lock and drops its own partial frame, and
-  ``phy_rx_slip`` is low. The frames whose separators were already written
-  into the transmit row FIFO are lost with it (at most 21 frames of 12 bytes
-  in its eight rows) although ``evt_tx_frame`` has counted them. Port p's link
-  is down until its receiver has block
-  lock and bonding again. While the link is down, the transmit framer reads and
-  discards whole frames from the egress buffer, returns their credits and counts
-  each (``evt_tx_drop``), so no input waits on a dead output. ``nfc_pause`` of
+  ``phy_rx_slip`` is low. Frames already counted by ``evt_tx_frame`` can be
+  lost too, because the transmit framer counts a frame when it takes the
+  separator, and the core sees the lane reset only two or three core cycles
+  after the pin falls, through the ready-bit synchronizer. Nothing is read
+  from the transmit row FIFO after the pin falls, so such frames are held in
+  at most 11 rows and part of a row: the FIFO's eight rows, the framer's
+  finished row and the row it is filling, and the lane transmitter's row and
+  output registers, which the reset blanks at once. At eight lanes that is at
+  most 95 blocks (31 frames of 12 bytes). Port p's link is down until its
+  receiver has block lock and bonding again. While the link is down, the
+  transmit framer reads and discards whole frames from the egress buffer,
+  returns their credits and counts each (``evt_tx_drop``), so no input waits on
+  a dead output. ``nfc_pause`` of
   port p falls. Other ports are not disturbed.
 
 Core reset
