@@ -295,8 +295,8 @@ The partition has five scan chains: 0 to 3 on ``core_clk`` and 4 on
 port k in the order 0 to 3 and then through an eighth of the spine's core flops,
 chains 8 to 15 are the lane chains of ports 0 to 7, and chain 16 runs through
 the ``hclk`` flops. Shift runs at 10 ns on every clock with ``scan_mode`` and
-``scan_en`` high. The counts below are traced in the final netlists of runs P5
-(partition) and T8 (top).
+``scan_en`` high. The counts below are traced in the final netlists of runs P7
+(partition) and T10 (top).
 
 .. list-table::
    :header-rows: 1
@@ -308,18 +308,18 @@ the ``hclk`` flops. Shift runs at 10 ns on every clock with ``scan_mode`` and
      - shift and capture per pattern at 100 MHz
    * - ``lsw_port``
      - 5
-     - 21,553
-     - 9,716 flops (chain 4)
-     - 97.17 us
+     - 21,559
+     - 9,719 flops (chain 4)
+     - 97.20 us
    * - ``loden_lsw``
      - 17
      - 10,046 of its own
-     - 13,042 flops (chains 0 to 6)
-     - 130.43 us
+     - 13,045 flops (chains 0 to 6)
+     - 130.46 us
 
 A pattern takes one shift of 10 ns per flop of the longest chain and one
 capture cycle, with the unload of each pattern overlapping the load of the
-next. The core chains of the partition hold 2,957 to 2,960 flops, so its lane
+next. The core chains of the partition hold 2,960 flops each, so its lane
 chain sets the partition's time, and at the top the core chains set it. The
 two stages of each reset synchronizer (four flops at each level) have no scan.
 
