@@ -264,8 +264,10 @@ registered ``ing_pop`` or ``egr_wake``, while ``nfc_pause`` is high or a timed
 pause runs, while the synchronized reset is asserted, and for a few cycles after
 the last of these. The pin registers of ``ing_pop`` and ``egr_wake``, the
 receive row FIFO's read pointer and the gate's own logic run on the free
-branch. Every register bank with an enable is behind its own gate, inferred by
-synthesis. The spine's stations and crossbar banks are written only when the
+branch. Register banks with an enable are behind gates that synthesis infers,
+except the rows of the two row FIFOs, which keep a hold multiplexer on every
+bit (about 4,200 cells each): the transmit rows sit only behind the root gate,
+and the receive rows run on the lane clock without a gate. The spine's stations and crossbar banks are written only when the
 valid bit one stage upstream is high, so they are gated too, and only valid
 bits and control run free. The target is at least 95% of core flops behind a
 gate.
