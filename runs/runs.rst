@@ -232,3 +232,58 @@ named in the last column.
      - 102,318 (layout)
      - n/a
      - ``s5_top_signoff.rst``
+   * - P6
+     - ``lsw_port``
+     - final (routed), receive pins by window slot
+     - +30.46
+     - 0
+     - +16.57
+     - 1,390 (global)
+     - 0
+     - n/a
+     - n/a
+     - ``d_routability.rst``
+   * - T9
+     - ``loden_lsw``
+     - final (routed), P6 views, new partition M7 and M8 grid
+     - +19.92
+     - 0
+     - +9.42
+     - 3,343 (global)
+     - 0
+     - n/a
+     - n/a
+     - ``e_top_ir.rst``
+   * - S6
+     - ``lsw_port``
+     - whole sign-off of P6, FAIL (mutants 25 of 30)
+     - +40.9
+     - n/a
+     - +15.9
+     - n/a
+     - 0 (drc)
+     - 67,327 (synthesis)
+     - 14,518
+     - ``c_reset_ordering.rst``
+   * - P7
+     - ``lsw_port``
+     - final (routed), RTL step ``b46374a``
+     - +26.47
+     - 0
+     - +16.22
+     - 1,722 (global)
+     - 0
+     - 86,497
+     - n/a
+     - ``d_routability.rst``
+   * - T10
+     - ``loden_lsw``
+     - final (routed), P7 views
+     - +24.56
+     - 0
+     - +9.65
+     - 429 (global)
+     - 0
+     - 96,226
+     - n/a
+     - ``e_top_ir.rst``
