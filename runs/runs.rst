@@ -287,3 +287,14 @@ named in the last column.
      - 96,226
      - n/a
      - ``e_top_ir.rst``
+   * - S8
+     - ``lsw_port``
+     - whole sign-off of P7, PASS
+     - +34.6
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - 64,050 (synthesis, buffers and ties aside)
+     - 14,579
+     - ``c_reset_ordering.rst``

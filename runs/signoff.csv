@@ -21,16 +21,16 @@ lsw_port,bench_nfc_rx_latency_ns,11.14
 lsw_port,bench_nfc_tx_stop_ns,12.8
 lsw_port,bench_port_gbps,197.84
 lsw_port,bench_port_rx_gbps,198.25
-lsw_port,cell_area_um2,14498
+lsw_port,cell_area_um2,14578.8
 lsw_port,core_area_um2,21298.5
 lsw_port,die_area_um2,21947
-lsw_port,excepted_endpoints,34678
-lsw_port,exceptions,13
-lsw_port,hold_slack_ns,0.017328
+lsw_port,excepted_endpoints,38462
+lsw_port,exceptions,15
+lsw_port,hold_slack_ns,0.01573
 lsw_port,max_delays_ns,13.3
 lsw_port,period_ns,0.7407
-lsw_port,power_mw,90.6221
-lsw_port,setup_slack_ns,0.031154
-lsw_port,synth_cells,67276
-lsw_port,timed_endpoints,90982
-lsw_port,wire_length_um,674163
+lsw_port,power_mw,91.8218
+lsw_port,setup_slack_ns,0.034551
+lsw_port,synth_cells,64304
+lsw_port,timed_endpoints,90726
+lsw_port,wire_length_um,688037
