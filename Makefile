@@ -257,20 +257,37 @@ ci:
 
 # SIGN-OFF
 # Both levels from synthesis to GDS and views, a whole run of the sign-off command at each
-# level (the partition first, since the top reads its report), then the project's own
-# measurements. Every step runs, and the target fails if any of them failed.
-SIGNOFF_THREADS := 8
+# level, then the project's own measurements. The top's layout is built while the
+# partition's sign-off runs, and the own checks run beside the top's sign-off; the top's
+# sign-off starts after the partition's, since it reads that report. Every step runs once
+# its inputs are built, and the target fails if any step failed (build/make-signoff/*.rc).
+# Run with make -j3 for the overlap; each step itself runs one job at a time.
+# SIGNOFF_FLAGS = "--record --release" applies the release bars as well.
+SIGNOFF_THREADS_lsw_port := 4
+SIGNOFF_THREADS_loden_lsw := 6
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_STATUS := $(ROOT)/build/make-signoff
+signoff_step = mkdir -p $(SIGNOFF_STATUS); ($(2)); echo $$$$? > $(SIGNOFF_STATUS)/$(1).rc
+.PHONY: signoff own-checks signoff-layout-lsw_port signoff-layout-loden_lsw \
+	signoff-run-lsw_port signoff-run-loden_lsw signoff-own
+signoff-layout-lsw_port:
+	rm -rf $(SIGNOFF_STATUS)
+	$(call signoff_step,layout-lsw_port,$(MAKE) -j1 lsw_port-gds lsw_port-views lsw_port-def)
+signoff-layout-loden_lsw: signoff-layout-lsw_port
+	$(call signoff_step,layout-loden_lsw,$(MAKE) -j1 loden_lsw-gds loden_lsw-def loden_lsw-views)
+signoff-run-lsw_port: signoff-layout-lsw_port
+	$(call signoff_step,run-lsw_port,signoff run signoff/lsw_port.toml -j $(SIGNOFF_THREADS_lsw_port) $(SIGNOFF_FLAGS))
+signoff-run-loden_lsw: signoff-run-lsw_port signoff-layout-loden_lsw
+	$(call signoff_step,run-loden_lsw,signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS_loden_lsw) $(SIGNOFF_FLAGS))
+signoff-own: signoff-layout-loden_lsw
+	$(call signoff_step,own-checks,$(MAKE) -j1 -k own-checks)
+signoff: signoff-run-loden_lsw signoff-own
+	@status=0; for step in layout-lsw_port layout-loden_lsw run-lsw_port run-loden_lsw own-checks; do \
+	  rc=$$(cat $(SIGNOFF_STATUS)/$$step.rc 2>/dev/null || echo missing); \
+	  echo "make signoff: $$step exit $$rc"; test "$$rc" = 0 || status=1; done; exit $$status
+
 OWN_CHECKS := check-floorplan flow-gate flat-timing gated-share vt-share latency-sim reset-sim \
 	eqcheck-lsw_port eqcheck-loden_lsw scan-shift idle-power
-.PHONY: signoff own-checks
-signoff:
-	$(MAKE) lsw_port-gds lsw_port-views lsw_port-def loden_lsw-gds loden_lsw-def
-	status=0; \
-	signoff run signoff/lsw_port.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
-
 own-checks: $(OWN_CHECKS)
 
 # FRAGMENTS
