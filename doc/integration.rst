@@ -170,11 +170,19 @@ arrival at its own registers (``at_mean_arrival``).
      - 0 to 0.40
      - 0 to 0.40
      - a station register stands beside the pins
-   * - ``scan_*``
-     - shift clocks
+   * - ``scan_en``, ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to
+       ``scan_out[3]``
+     - ``core_clk`` (the shift clock of the core chains)
      - 0 to 0.40
      - 0 to 0.40
-     - as the spine side
+     - the core chains join the spine's chain segments beside the pins
+   * - ``scan_in[4]``, ``scan_out[4]``, and ``scan_en`` again
+     - ``lane_clk`` (the shift clock of the lane chain)
+     - 0 to 1.0
+     - 0 to 1.0
+     - the lane chain joins the top's lane chain at the die edge, as the
+       ``phy_*`` pins do; ``scan_en`` gets a launch by each clock, so that
+       each clock's registers see it from their own clock in shift
 
 The spine-side share follows from the station beside each partition. Of the
 740.7 ps period, 22 ps is uncertainty. The station's clock-to-output (about

@@ -31,7 +31,7 @@ Levels
      - 8 (``u_port0`` to ``u_port7``)
      - lane receive and transmit, reframer, ingress FIFO, egress buffer,
        transmit framer
-     - 67,276 each
+     - 64,304 each
      - 135,000 each
      - 120.96 x 181.44 um (21,947 um2)
      - at most 22,100 um2
@@ -47,14 +47,18 @@ Levels
 
 The synthesized cells are those of each level's own netlist, with the register
 files and, at the top, the partitions as macros. The sign-off size check leaves
-buffers and ties out, which gives 66,971 and 33,667 cells, and allows 1.5 times
-the planned cells. The outlines are those of runs P5 and T8. The partition is
+buffers and ties out, which gives 64,050 and 33,667 cells, and allows 1.5 times
+the planned cells. The partition's figures are those of the RTL after its step
+after the freeze ("RTL freeze" below), as synthesized for run P7; the top's
+are those of T8, whose spine that step did not change. The outlines are those
+of runs P7 and T10. The partition is
 sized for 62.3% starting utilization, and the top leaves channels of 9.98 um
 between partitions.
 
 The statement of work estimated 34,000 cells for a partition and 32,000 for the
-spine. The partition synthesizes to about twice its estimate, and its planned
-size is twice that corrected size of about 67,300 cells. The spine came within
+spine. The partition synthesized to about twice its estimate (67,276 cells in
+all before the step after the freeze, 64,304 after it), and its planned size is
+twice the corrected size of about 67,300 cells that was set before that step. The spine came within
 5% of its estimate and keeps 64,000 planned cells.
 
 The word width is the parameter ``WORD_BITS``, 256 as planned. Every FIFO is
@@ -79,36 +83,36 @@ another.
 
 .. include:: unit_cells_lsw_port.rst
 
-The estimate gave no split by unit. Five parts of the partition hold 59,164 of
-its 66,971 cells, 1.7 times the whole estimate, while the ingress FIFO, the
-egress buffer, the synchronizers and the shared logic hold 7,807. The reasons
+The estimate gave no split by unit. Five parts of the partition hold 56,264 of
+its 64,050 cells, 1.65 times the whole estimate, while the ingress FIFO, the
+egress buffer, the synchronizers and the shared logic hold 7,786. The reasons
 are these:
 
-* Row FIFOs (11,361 cells receive, 12,799 transmit). Each holds eight rows of
+* Row FIFOs (9,041 cells receive, 10,418 transmit). Each holds eight rows of
   529 or 528 bits in flops rather than macros (4,232 and 4,224 registers). The
   rows have no clock gate of their own, so every bit also holds through a
-  multiplexer, and most add an inverter on the flop output (7,024 and 8,471
-  cells).
-* Lane side (14,147 cells). The eight receivers sample each 66-bit block on the
+  multiplexer, and many add an inverter on the flop output (4,699 and 6,094
+  cells of other logic in the rows).
+* Lane side (14,035 cells). The eight receivers sample each 66-bit block on the
   falling edge, register it again and keep 58 bits of the block before for the
   descrambler (1,640 registers with block lock). The bonding holds four 66-bit
   blocks a lane for the deskew and the 528-bit row register (2,724 registers),
-  and its count includes the descramblers that feed it (604 cells, mostly full
+  and its count includes the descramblers that feed it (601 cells, mostly full
   adders used as three-input XORs). The transmitter holds the
-  528-bit row and output registers and the scrambler (1,079 registers, 4,428
+  528-bit row and output registers and the scrambler (1,079 registers, 4,530
   cells).
-* Reframer (8,249 cells of its own). Every cycle it selects a window of three
+* Reframer (8,722 cells of its own). Every cycle it selects a window of three
   of the eight 66-bit lanes of a 529-bit row, decodes the blocks and places the
   data blocks in the four 64-bit slots of a word, with multiplexers for every
   lane and slot. Its count includes the receive row FIFO's read multiplexer
-  (1,972 cells).
-* CRC units (2,091 cells in the receive check, 3,056 in the transmit
+  (2,122 cells).
+* CRC units (2,087 cells in the receive check, 3,156 in the transmit
   generator). Both fold 256 data bits a cycle into the 32-bit register through
   an unrolled XOR matrix and a 32 x 32 loop matrix. The generator adds five
   stages that step back over the zero tail of a short last word (252 registers
   against 104), while the check compares with a residue chosen by the byte
   count.
-* Transmit framer's own logic (7,461 cells, 1,922 registers). It holds two
+* Transmit framer's own logic (8,805 cells, 1,922 registers). It holds two
   256-bit words, a group of up to five 65-bit blocks and two 520-bit rows, and
   its row packer can put any block of the group into any of the eight block
   positions of a row.
@@ -315,7 +319,7 @@ on M3, M5 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = 64 tracks per um, and at hal
 use the buses need 2,200 / 32 = 69 um. With the stations beside them the spine
 is about 80 um wide.
 
-The die is 349.92 x 793.8 um (277,767 um2, run T8). Its width is two partitions
+The die is 349.92 x 793.8 um (277,767 um2, runs T8 to T10). Its width is two partitions
 of 120.96 um, the 80 um spine and a 14 um strip on each side for the buffers of
 the lane ports. Its height is four partitions of 181.44 um, three channels of
 about 10 um (9.98 um as placed), a 24 um strip at the bottom for the bus, clock
