@@ -262,12 +262,10 @@ ci:
 # sign-off starts after the partition's, since it reads that report. Every step runs once
 # its inputs are built, and the target fails if any step failed (build/make-signoff/*.rc).
 # Run with make -j3 for the overlap; each step itself runs one job at a time.
-# SIGNOFF_FLAGS = "--record --release" applies the release bars as well.
 SIGNOFF_THREADS_lsw_port := 4
-SIGNOFF_THREADS_loden_lsw := 6
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_THREADS_loden_lsw := 8
 SIGNOFF_STATUS := $(ROOT)/build/make-signoff
-signoff_step = mkdir -p $(SIGNOFF_STATUS); ($(2)); echo $$$$? > $(SIGNOFF_STATUS)/$(1).rc
+signoff_step = mkdir -p $(SIGNOFF_STATUS); ($(2)); echo $$? > $(SIGNOFF_STATUS)/$(1).rc
 .PHONY: signoff own-checks signoff-layout-lsw_port signoff-layout-loden_lsw \
 	signoff-run-lsw_port signoff-run-loden_lsw signoff-own
 signoff-layout-lsw_port:
@@ -276,15 +274,27 @@ signoff-layout-lsw_port:
 signoff-layout-loden_lsw: signoff-layout-lsw_port
 	$(call signoff_step,layout-loden_lsw,$(MAKE) -j1 loden_lsw-gds loden_lsw-def loden_lsw-views)
 signoff-run-lsw_port: signoff-layout-lsw_port
-	$(call signoff_step,run-lsw_port,signoff run signoff/lsw_port.toml -j $(SIGNOFF_THREADS_lsw_port) $(SIGNOFF_FLAGS))
+	$(call signoff_step,run-lsw_port,signoff run signoff/lsw_port.toml -j $(SIGNOFF_THREADS_lsw_port) --record)
 signoff-run-loden_lsw: signoff-run-lsw_port signoff-layout-loden_lsw
-	$(call signoff_step,run-loden_lsw,signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS_loden_lsw) $(SIGNOFF_FLAGS))
+	$(call signoff_step,run-loden_lsw,signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS_loden_lsw) --record)
 signoff-own: signoff-layout-loden_lsw
 	$(call signoff_step,own-checks,$(MAKE) -j1 -k own-checks)
 signoff: signoff-run-loden_lsw signoff-own
 	@status=0; for step in layout-lsw_port layout-loden_lsw run-lsw_port run-loden_lsw own-checks; do \
 	  rc=$$(cat $(SIGNOFF_STATUS)/$$step.rc 2>/dev/null || echo missing); \
 	  echo "make signoff: $$step exit $$rc"; test "$$rc" = 0 || status=1; done; exit $$status
+
+# RELEASE
+# The release bars at both levels, on the layouts that make signoff built and recorded:
+# a release run compares its figures with the record in runs/signoff.csv, so it writes
+# none of its own. Each level's run has its own folder, so that the partition's report
+# under build/signoff, which the top's levels check reads, stays as it is.
+.PHONY: release
+release:
+	status=0; \
+	signoff run signoff/lsw_port.toml -j $(SIGNOFF_THREADS_lsw_port) --release --out build/release/lsw_port || status=1; \
+	signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS_loden_lsw) --release --out build/release/loden_lsw || status=1; \
+	exit $$status
 
 OWN_CHECKS := check-floorplan flow-gate flat-timing gated-share vt-share latency-sim reset-sim \
 	eqcheck-lsw_port eqcheck-loden_lsw scan-shift idle-power
