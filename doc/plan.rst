@@ -40,26 +40,25 @@ Levels
      - 1
      - the spine (stations, descriptor queues, arbiters, crossbar, registers)
        and the eight partitions as hardened blocks
-     - 33,670 of its own
+     - 33,686 of its own
      - 64,000 of its own
      - 349.92 x 793.8 um (277,767 um2)
      - at most 280,000 um2
 
 The synthesized cells are those of each level's own netlist, with the register
 files and, at the top, the partitions as macros. The sign-off size check leaves
-buffers and ties out, which gives 64,050 and 33,667 cells, and allows 1.5 times
-the planned cells. The partition's figures are those of the RTL after its step
-after the freeze ("RTL freeze" below), as synthesized for run P7; the top's
-are those of T8, whose spine that step did not change. The outlines are those
-of runs P7 and T10. The partition is
+buffers and ties out, which gives 64,050 and 33,683 cells, and allows 1.5 times
+the planned cells. Both are the synthesis of the RTL after its step after the
+freeze ("RTL freeze" below), as in runs P7 and T10, whose outlines these are. The partition is
 sized for 62.3% starting utilization, and the top leaves channels of 9.98 um
 between partitions.
 
 The statement of work estimated 34,000 cells for a partition and 32,000 for the
 spine. The partition synthesized to about twice its estimate (67,276 cells in
 all before the step after the freeze, 64,304 after it), and its planned size is
-twice the corrected size of about 67,300 cells that was set before that step. The spine came within
-5% of its estimate and keeps 64,000 planned cells.
+twice the corrected size of about 67,300 cells that was set before that step.
+The spine came within 6% of its estimate (33,683 cells against 32,000) and
+keeps 64,000 planned cells.
 
 The word width is the parameter ``WORD_BITS``, 256 as planned. Every FIFO is
 ``WORD_BITS``/64 macros wide, so 256 gives the 64 macros of the chip (four
@@ -119,7 +118,7 @@ are these:
 
 .. include:: unit_cells_loden_lsw.rst
 
-The spine counts 33,667 cells. The crossbar is its largest unit (12,690 cells),
+The spine counts 33,683 cells. The crossbar is its largest unit (12,664 cells),
 eight 8:1 multiplexers of 262-bit lanes with their output registers (2,096).
 
 Throughput

@@ -1,7 +1,7 @@
 Reset of one side alone: row FIFOs, transmit framer, reframer
 =============================================================
 
-The last two closing notes listed the row FIFOs' reset ordering as a weakness:
+The row FIFOs' reset ordering was a known weakness of the RTL at its freeze:
 when one side was reset alone, the write pointer cleared at once and its Gray
 value jumped back to 0, and the read side learned of the reset only through a
 two-stage synchronizer of the other domain's ready bit. Simulation always

@@ -56,5 +56,5 @@ Lines from the report::
     PASS  routing      6 of 6 items passed, 1469 s
     PASS  lvs          7 of 7 items passed, 340 s
 
-Not run to the end in this session: gate-level simulation, mutants, drc and the
+Not run to the end in S1: gate-level simulation, mutants, drc and the
 other checks after ``bench`` in the log; the next whole run will give them.
