@@ -239,7 +239,7 @@ possible. Any offset would be at least one track and would put a jog into the
 lane wire. The ``laneN_clk`` and ``laneN_rst_n`` ports enter at the bottom edge,
 so for them the check confirms only that they reach port N.
 
-On P5 and T8 the check passes. The 575 spine pins are level in all four pairs,
+On P7 and T10 the check passes. The 575 spine pins are level in all four pairs,
 and all 8,576 lane ports are level with their pins. Note that every lane port
 passes through an input or output buffer in the 14 um between the die edge and
 its partition, so level pins alone do not make a straight wire.
@@ -256,9 +256,10 @@ Clocks and resets
   delay to a partition's clock pin and 270 ps inside the partition, against the
   limit of 650 ps over both levels. Each partition's views carry its own
   insertion delay, and the top's tree balances the spine's flops to the
-  partitions' flops. Over P5 and T8 at SS the registers see ``core_clk`` 555 to
-  595 ps after the top's port, the spine's 561 to 595 ps (``make flat-timing``,
-  the mean of early and late arrival). The partition alone, from its own pin,
+  partitions' flops. Over P7 and T10 at SS the 104,376 registers of both levels
+  see ``core_clk`` 556.7 to 591.4 ps after the top's port (mean 573.1 ps, skew
+  34.7 ps; at FF 353.5 to 385.8 ps, skew 32.3 ps), by ``make flat-timing`` in
+  ``make signoff`` of commit ``f94fc51``, the mean of early and late arrival. The partition alone, from its own pin,
   gave 261 to 341 ps of late arrival at SS in P4 (mean 309 ps, register files
   included), up to 71 ps over the plan's 270 ps, and the sum over both levels
   stays within 650 ps.
@@ -270,6 +271,99 @@ Clocks and resets
   edge delays a partition's lane clock by up to 278 ps at FF (pair 0, the top
   pair), and the half period before the falling edge covers it: lane-input hold
   at the top is +706 ps or more (run T3).
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels as one netlist: the top's final netlist
+and the partition's, linked with the eight ``lsw_port`` instances, the top's
+SPEF and the partition's SPEF read once for each instance (``read_spef -path``),
+at SS and FF, each corner in a session of its own. The SDC of each mode is
+``constraints/loden_lsw_flat_MODE.sdc``. It sources the top's own mode file,
+then, for every ``lsw_port`` instance, the partition's clock, crossing and
+derate files through a procedure (``constraints/flat/partitions.sdc``) that
+scopes their object names to the instance and names each partition clock as
+the top's clock at the instance pin. The partition's port budgets are not read,
+since in the flat netlist the paths across a partition pin are timed whole.
+These SDCs are handed off with the views.
+
+``scripts/flat_gate.py`` fails on negative slack in any mode and corner, on a
+``core_clk`` insertion delay above 650 ps or a skew above 120 ps over the
+registers of both levels, and on a report that lacks a figure. The figures below
+are from ``make flat-timing`` in ``make signoff`` of commit ``f94fc51`` on P7
+and T10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - ``core_clk`` insertion (mean)
+     - skew over 104,376 registers
+   * - func, SS
+     - +24.56 ps
+     - +38.31 ps
+     - 556.73 to 591.38 ps (573.09)
+     - 34.65 ps
+   * - func, FF
+     - +169.28 ps
+     - +9.65 ps
+     - 353.48 to 385.77 ps (369.27)
+     - 32.29 ps
+   * - shift, SS
+     - +57.14 ps
+     - +38.31 ps
+     - as func
+     - as func
+   * - shift, FF
+     - +392.14 ps
+     - +9.65 ps
+     - as func
+     - as func
+
+The worst paths that cross a partition pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - slack
+     - path
+   * - func, SS
+     - setup
+     - +66.22 ps
+     - ``u_spine.g_output[0].u_out_station.egr_data[194]`` to
+       ``u_port0/u_egress.input_data[194]``
+   * - func, SS
+     - hold
+     - +91.16 ps
+     - ``u_port5/u_rx_core.u_ingress.ing_data[161]`` to
+       ``u_spine.g_input[5].u_in_station.word_data[161]``
+   * - func, FF
+     - setup
+     - +169.28 ps
+     - ``phy0_rx_data[357]`` to
+       ``u_port0/u_lane_side.g_lane[5].u_rx.sampled_block[27]``
+   * - func, FF
+     - hold
+     - +29.41 ps
+     - ``u_port1/u_rx_core.u_ingress.ing_data[15]`` to
+       ``u_spine.g_input[1].u_in_station.word_data[15]``
+   * - shift, SS and FF
+     - setup
+     - +2,258.19 ps, +2,813.11 ps
+     - a lane's ``locked`` flop to the spine's status synchronizer
+       (``u_spine.u_ahb_regs.status_meta``), bounded as a crossing
+   * - shift, SS and FF
+     - hold
+     - +91.16 ps, +29.41 ps
+     - as in func
+
+The worst setup and hold of all (+24.56 ps at SS and +9.65 ps at FF) lie inside
+the top, where the sign-off command finds them too; across the partition pins
+every path keeps at least 66 ps of setup and 29 ps of hold.
 
 Power
 -----
@@ -294,6 +388,58 @@ each modelled as feed points over its 16 um pad on the M9 straps.
   against a routed DEF.
 * Inside the partition, each register file has a strap pair every 1.35 um on M5
   of its own, tied down to its M4 supply bars and up to the M6 straps.
+
+Idle power
+~~~~~~~~~~
+
+The statement of work limits the standard cells' power with the links idle to
+18% of their power at full load. ``make idle-power`` (``tools/idle_power.sh``)
+measures it over both levels' final netlists:
+
+* Each level's bench runs its workload on the level's final netlist in zero
+  delay, with the kit's cell models (register outputs given 10 ps so that a
+  register clocked a few deltas later through the tree does not take its
+  neighbour's new value) and, at the top, the partitions as RTL. The run prints
+  two windows: the busy window, while every port sends 1,024-byte frames at
+  line rate, and the idle window that follows, with every link up and the far
+  ends sending idles.
+* The layout tool reads the activity of each window from the dump, the final
+  SPEF, the func SDC and the TT Liberty, and reports power by group. Standard
+  cells are the sequential, combinational and clock groups; the register files
+  and, at the top, the partitions are left out. Since the activity is from a
+  zero-delay run, glitch power is not counted in either window.
+* The chip's figure is eight times the partition's plus the top's own, in each
+  window. The script fails if any pin lacks activity from the dump (bound 1%),
+  if more than 5% of the nets lack parasitics, or if a window or figure is
+  missing.
+
+From ``make idle-power`` in ``make signoff`` of commit ``f94fc51``, on P7 and T10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - busy (mW)
+     - idle (mW)
+     - idle share
+   * - ``lsw_port``, alone
+     - 47.140
+     - 7.845
+     - 16.64%
+   * - ``loden_lsw``, own cells
+     - 49.418
+     - 5.400
+     - 10.93%
+   * - both levels, eight partitions
+     - 426.538
+     - 68.160
+     - 15.98% (limit 18%)
+
+The partition alone has the smaller margin, 1.36 points. In the idle window the
+core side of each partition is behind its root clock gate, which stays closed
+throughout in every port (the top's workload checks it), while 7,081 of each
+port's 9,721 lane-clock flops run without a gate (``make gated-share``). The
+idle power has not been split by unit.
 
 Test
 ----
