@@ -7,8 +7,8 @@ serious finding has a test or run that would fail without its fix. A second
 reading of the plan added the cases S1 to S6. The plan then changed (NFC
 blocks sent by the lane transmitter, the XOFF and XON marks, the close after a
 core reset, ``egr_wake`` held through the frame, the lane-side rules and the
-reset pulse length), and a reading of the changed plan by a reader who had no
-part in it added C1 to C10. The column "covered by" names the
+reset pulse length), and a further reading of the changed plan added C1 to
+C10. The column "covered by" names the
 testbench run (``lsw_port_tb`` or ``loden_lsw_tb`` with its ``+test`` name), the
 model or the flow run that covers the case, and the run records say whether it
 has passed.
