@@ -60,5 +60,8 @@ Figures
      - seeds 1 and 3 pass on both netlists
      - seed 2 and ones still stop on the assertion
    * - with the RTL step, links up at 549.6 ns from random starts
-     - see the run table
-     -
+     - 24 of 24 on T9's netlists (``--only gatesim``, ``build/so-top-gs``)
+     - every run from seeds 1, 2 and 3 and from all ones
+   * - S10 (T10), whole run
+     - 24 of 24
+     - synthesized and final netlists, every run from seeds 1, 2, 3 and ones

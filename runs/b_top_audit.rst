@@ -55,3 +55,25 @@ Change
 change it, so the measurement above ran at 3 as well. It is now a top-level key
 set to 9 (three hours), the least multiple that covers the S5 census plus the
 ports' registers with the margin that a loaded machine needs.
+
+Result in S10
+-------------
+
+The top's whole run S10 on T10 (``signoff run signoff/loden_lsw.toml -j 8
+--record``, started 00:09) ran the audit of the func mode at SS from 00:30:10 to
+02:42:41, 2 h 12 min on the wall clock with one thread, beside the drc windows,
+the shift mode's own audit and, for its first hour, a CI run in another clone.
+It wrote 8,695 port rows in its census before the exceptions (00:38 to about
+01:30), 8,769 after them (to about 02:33), then 4,648 port registers and 33,555
+timed endpoints. All four checks passed::
+
+    PASS  exceptions   3 of 3 items passed, 9195 s
+    PASS  clocks       13 of 13 items passed, 9195 s
+    PASS  constrained  19 of 19 items passed, 9198 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, hresetn, lane0_rst_n, lane1_rst_n, lane2_rst_n and 5 more
+    PASS  sdc          29 of 29 items passed, 9219 s
+
+So patience 9 (three hours) covers the audit at this size with 48 minutes to
+spare, and the crossings stay declared as they were: bounds with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, no clock
+groups. The four pending rows were removed before S10.

@@ -73,3 +73,7 @@ The last grid is in ``flow/scripts/loden_lsw_pdn.tcl`` (commit ``d2cf9a4``). The
 whole run on the rebuilt top gives the figure that counts (see the run table).
 Once the command had solved the top's drop, ``make top-ir`` was retired: it
 measured the same thing with the wrong resistance on M8 and M9.
+
+In the whole run S10 on T10 the command read 2.17% on VDD (15.2 mV at
+``u_port6``, 275.508, 306.501) and 2.01% on VSS (14.1 mV at ``u_port1``), within
+0.04 points of the last trial, against the limit of 2.5%.

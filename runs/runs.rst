@@ -298,3 +298,36 @@ named in the last column.
      - 64,050 (synthesis, buffers and ties aside)
      - 14,579
      - ``c_reset_ordering.rst``
+   * - P7, T10 again
+     - both
+     - rebuilt from an empty ``build/`` at ``f94fc51`` by ``make -j3 signoff``
+     - +26.47, +24.56
+     - 0
+     - +16.22, +9.65
+     - 1,992 and 111 (global, final congestion report)
+     - 0
+     - as P7 and T10
+     - n/a
+     - ``f_fresh_build_signoff.rst``
+   * - S9
+     - ``lsw_port``
+     - whole sign-off of P7 rebuilt, PASS (every figure as S8)
+     - +34.6
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - 64,050 (synthesis, buffers and ties aside)
+     - 14,579
+     - ``f_fresh_build_signoff.rst``
+   * - S10
+     - ``loden_lsw``
+     - whole sign-off of T10 rebuilt, PASS
+     - +28.4
+     - n/a
+     - +9.3
+     - n/a
+     - 0 (drc)
+     - 33,683 (synthesis, buffers and ties aside)
+     - 9,594
+     - ``f_fresh_build_signoff.rst``

@@ -1,0 +1,165 @@
+LODEN-LSW release notes
+=======================
+
+Release 1.0
+-----------
+
+LODEN-LSW is the eight-port lane-bonding packet switch of the cluster
+interconnect chip: the top ``loden_lsw`` with eight hardened ``lsw_port``
+partitions in four mirrored pairs around the spine, in ASAP7 at 1.35 GHz, with
+64 register-file macros. The version is in ``VERSION``.
+
+Contents
+~~~~~~~~
+
+* RTL (``rtl/``, one module per file, ``WORD_BITS`` = 256), frozen at commit
+  ``7210e4f`` with one step after the freeze (commit ``b46374a``, the plan's
+  "RTL freeze").
+* The interface specification, the plan, the design review and the
+  integration notes (``doc/``), and the protocol models (``model/``).
+* Testbenches of both levels, the far-end lane model and the reference model
+  (``tb/``), and the project's own checks (``scripts/``, ``tests/``).
+* Constraints of both levels by mode, the flat constraints of both levels as
+  one netlist, and the views' constraints (``constraints/``).
+* The flow settings and layout scripts of both levels (``flow/``), with the tool
+  commands in ``tools/``.
+* The sign-off configurations, the locked limits and the pending list
+  (``signoff/``).
+* The hand-off views, built by ``make handoff`` into ``build/handoff/`` and
+  listed with their sizes and SHA-256 sums in ``doc/handoff_manifest.txt``:
+  for ``lsw_port`` LEF, Liberty at SS, TT and FF, GDS, final netlist, SPEF per
+  corner and SDC per mode; for ``loden_lsw`` LEF, Liberty at SS and FF, GDS with
+  the partitions merged, final netlist, SPEF per corner, SDC per mode, the flat
+  SDC and the bump file. The integration notes say what each view is for and
+  what it leaves out.
+
+How to rebuild
+~~~~~~~~~~~~~~
+
+With the machine's tools (``tools/README.rst``), ``$FLOW_HOME`` and the sign-off
+command on the path, and ``build/`` empty or a link to an empty folder:
+
+.. code-block:: sh
+
+   make -j3 signoff          # both layouts, a recorded whole sign-off of each, and every own check
+   make release              # the release bars at both levels, each into build/release/LEVEL
+   make handoff              # every hand-off view with its manifest
+   make handoff-manifest     # copies the manifest of a clean tree into doc/
+
+The flow runs at a fixed eight threads, so its layouts repeat: built again in a
+fresh checkout, both levels gave the same flow figures and the partition's
+sign-off every figure of the run before (``runs/f_fresh_build_signoff.rst``).
+``bash .ci/run`` is the continuous integration.
+
+Signed off
+~~~~~~~~~~
+
+Both levels gave SIGNOFF PASS from whole runs of the sign-off command on the
+layouts P7 and T10, recorded in ``runs/signoff.csv``: ``lsw_port`` in S9 (28
+checks) and ``loden_lsw`` in S10 (29 checks, its levels check reading S9). The
+figures are in the README's targets table, each with its run, and the records
+in ``runs/``. The statement of work's acceptance figures at this release: flat
+timing over both levels met in func and shift at SS and FF (setup +24.56 ps,
+hold +9.65 ps), ``core_clk`` insertion 556.7 to 591.4 ps and skew 34.7 ps at SS,
+and the idle power ratio 15.98% (partition alone 16.64%) against 18%.
+
+Open items
+~~~~~~~~~~
+
+* The release bars: ``make release`` has not been run. It follows the recorded
+  runs S9 and S10, whose figures it compares.
+* ``make signoff`` from a clean checkout was run, but its top sign-off was
+  stopped for a bench change and run again by hand (S10); the figures it made
+  equal those given before for P7, T10 and S8
+  (``runs/f_fresh_build_signoff.rst``).
+* The weaknesses below.
+
+Known weaknesses
+----------------
+
+These were found by probes, bench runs, mutants or reasoning and are not mended
+in this release.
+
+Design
+~~~~~~
+
+* The two CRC units (the receive check and the transmit generator) each hold
+  their own copy of the 256-bit XOR matrix and the 32 x 32 loop matrix
+  (2,087 and 3,156 cells, "Cell count by unit" in the plan).
+* The reframer's idle gate: after a lost last row the reframer may keep
+  discarding past link-up when a window is taken in the same cycle, and a loss
+  of link without a flush is not exercised by the partition's bench.
+* Widths below ``WORD_BITS`` = 256 do not reach line rate (a 128-bit word carries
+  172.8 Gb/s), so the parameter is only useful at 256.
+* The row FIFOs hold their rows in flops without clock gates of their own, so
+  each row bit holds through a multiplexer (about 4,200 hold multiplexers in
+  each FIFO).
+* The partition's global route overflows (1,992 tracks in the router's final
+  congestion report of P7) in the receive
+  half, where the reframer's slot multiplexers gather three lanes each; only
+  detailed routing clears it. A narrower fix needs the reframer's window order
+  changed in the RTL. The top's global route overflows at the spine's crossbar
+  (111 tracks on T10).
+* The scan chains are unbalanced: the partition's lane chain holds 9,719 flops
+  against 2,960 in each core chain, so its shift time is set by one chain. The
+  two stages of each reset synchronizer have no scan.
+* The transmit loss bound of a lane reset (95 blocks) is checked by the bench
+  but not driven near its worst case.
+* The sign-off command's drc check draws the deck on a sample of each level's
+  windows (50 of the partition's 247 windows in S9, 560 of
+  the top's 2,800 in S10), so the rest of each GDS is checked only by the
+  router's own rules.
+
+Verification
+~~~~~~~~~~~~
+
+* Mutants that the partition's bench does not catch: numbers 14 (the root clock
+  gate's test enable held at 1), 18 (a register file written on the other
+  edge), 25 (the receive FIFO's read level not forced to 0 in reset) and 26
+  (``close_first`` for a cut frame), and 94 and 96 of the control draw; 26 points
+  at cut frames that the bench does not reach. At the top: 4 (a counter's clock
+  gate on the inverted clock), 13 (a pause raised for one cycle on an XON), 15
+  (a descriptor write that the full queue cannot reach) and 22 (a receive core
+  held busy, which only keeps its root clock gate open).
+* No bench checks that the root clock gates close: a check in the top's
+  workload did, in the RTL simulator, but the sign-off command's mutant runs
+  build the bench against a flattened netlist where the partitions' internal
+  names do not resolve, so it was taken out. The idle power ratio is the only
+  measure of the gates' closing.
+* The benches' resets are shorter than the 32 lane cycles that the interface
+  specification asks for, pins start at 0 with no falling edge, the link-up
+  bound that the benches wait for is about four times a typical bring-up, and
+  the far-end lane model does not cover every behaviour that the specification
+  allows a far end.
+* The simulator exits with status 0 when a bench fails, since the fail task
+  ends with ``$finish``; the scripts read the bench's own PASS and FAIL lines.
+* The four-state reset check (``make reset-sim``) starts from unknown registers
+  with quiet inputs and checks only that the outputs are known after reset
+  (data outputs read with a valid bit are exempt); it does not look at internal
+  state or at a start under traffic.
+* The reset-ordering proof of the row FIFOs covers the marked row only and the
+  nominal clock ratio.
+* The pin alignment check compares positions only; it does not check that a
+  lane wire is straight, and every lane port passes a buffer in the 14 um strip.
+* The top's scan flush uses a behavioural partition whose chains are delays of
+  the traced lengths, so the partitions' own flops are flushed only by the
+  partition's run, and the expected lengths come from the netlist under test.
+* The unit colouring of the placement pictures is inferred from instance names.
+
+Hand-off and timing
+~~~~~~~~~~~~~~~~~~~
+
+* The hand-off views are rebuilt by timestamps, so a view older than its
+  database is remade, but a changed source with an unchanged database is not
+  noticed; the top's views do not depend on the partition's views in make.
+* The handed-off SDCs use the sign-off command's mean-arrival procedures
+  (``at_mean_arrival``); a tool without them needs each budget's reference pin
+  by hand.
+* The register files' GDS cells are empty (the kit has no layout for them), and
+  neither level's LEF carries antenna data or power.
+* The flat SDC bounds the clock-pair crossings without scoping them to one
+  instance, drops the partition's own uncertainty and derates in favour of the
+  top's, reads a fixed list of files, and gives STA-3440 warnings on module
+  pins; the flat SDC of each mode is about 18 MB.
+* The top's drop analysis feeds each partition's current at the centre line of
+  its M6 pins, and the top's grid was tuned against that feed.

@@ -13,67 +13,78 @@ macros.
 
 The RTL was frozen at commit `7210e4f`; one step changed it since, for reasons
 from sign-off and the new reset runs (commit `b46374a`, `doc/plan.rst`, "RTL
-freeze"). The layouts that the scripts of commit `b46374a` and the constraint
-commits after it build are P7 (partition) and T10 (top). The partition's whole
-sign-off on P7, S8, gave SIGNOFF PASS; the top's whole sign-off on T10 has not
-been run yet, so the top is not signed off. Only SIGNOFF PASS from the sign-off command counts as
-signed off. Each figure names its run (`runs/runs.rst`, `runs/signoff.csv`, the
-records in `runs/`).
+freeze"). Both levels are signed off: the partition's whole run S9 on P7 and
+the top's whole run S10 on T10 each gave SIGNOFF PASS. Only SIGNOFF PASS from
+the sign-off command counts as signed off.
+
+## Release 1.0
+
+The figures below come from commit `e5c2565`: the layouts P7 and T10 that
+`make -j3 signoff` built at commit `f94fc51` from an empty `build/` in a fresh
+checkout (the commits between change only the top's bench, the pending list
+and documents), the whole runs S9 and S10 recorded in `runs/signoff.csv`, and
+the own checks of that `make signoff`. Each figure names its run
+(`runs/runs.rst`, the records in `runs/`, `runs/f_fresh_build_signoff.rst` for
+this release). `VERSION` holds 1.0, `doc/release_notes.rst` gives the
+contents, how to rebuild, the known weaknesses and the open items, and
+`doc/handoff_manifest.txt` lists every hand-off view that `make handoff` built
+from P7 and T10, with its size, SHA-256 sum and the commit it was built at.
+
+Signed off:
+
+- `lsw_port`: S9, SIGNOFF PASS, 28 checks (every figure equal to S8's on the
+  same layout).
+- `loden_lsw`: S10, SIGNOFF PASS, 29 checks, the levels check reading S9.
+
+Open at this commit:
+
+- The release bars (`make release`, `signoff run ... --release` at both
+  levels) have not been run. A release run compares its figures with the
+  record, so it follows S9 and S10, and the two runs take about 85 and 200
+  minutes.
+- `make signoff` ran in a fresh checkout with `build/` empty, but not as one
+  uninterrupted command: its run of the top's sign-off was stopped for a bench
+  change, and the top's whole run was started again by hand (S10). Every figure
+  that it made equals the one given before for P7, T10 and S8, except the
+  global-route overflow, which was read from another log line before
+  (`runs/f_fresh_build_signoff.rst`).
+- Survivors of the mutant draws (partition 14, 18, 25, 26; top 4, 13, 15, 22)
+  and the other known weaknesses in the release notes.
+- Global route overflows at both levels (1,992 tracks in the partition's final
+  congestion report, 111 at the top), which detailed routing clears
+  (`runs/d_routability.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +34.6 ps, +15.7 ps | S8 |
-| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | not run on T10 (S5 on T8: +13.0 ps, +10.4 ps) | S5 |
+| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +34.6 ps, +15.7 ps | S9 |
+| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +28.4 ps, +9.3 ps | S10 |
 | setup and hold in the flow, SS and FF | >= 0 | partition +26.47 ps, +16.22 ps; top +24.56 ps, +9.65 ps | P7, T10 (`make flow-gate`) |
-| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +24.56 ps, hold +9.65 ps | `make flat-timing` on P7 and T10 |
+| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +24.56 ps, hold +9.65 ps; across partition pins at least +66.22 ps and +29.41 ps | `make flat-timing` on P7 and T10 |
 | core clock insertion delay over both levels | <= 650 ps | 556.7 to 591.4 ps at SS (mean 573.1) | `make flat-timing` on P7 and T10 |
 | core clock skew over both levels | <= 120 ps | 34.7 ps at SS, 32.3 ps at FF over 104,376 registers | `make flat-timing` on P7 and T10 |
-| router violations | 0 | 0 at both levels | P7, T10 |
-| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S8 |
-| static IR drop, top, fed at its bumps | <= 2.5% | 2.14% on VDD, 1.98% on VSS on T8's netlist with the T10 grid; T10 itself not yet | `--only ir` trial (`runs/e_top_ir.rst`) |
-| clock pin slew at TT | <= 60 ps | 35.5 ps (partition) | S8 |
+| router violations and drc | 0 | 0 at both levels | P7, T10, S9, S10 |
+| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S9 |
+| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S10 |
+| clock pin slew at TT | <= 60 ps | partition 35.5 ps, top 28.3 ps | S9, S10 |
 | idle standard-cell power | <= 18% of full load | 15.98% (partition alone 16.64%) | `make idle-power` on P7 and T10 |
-| payload per port, workload | >= 190 Gb/s | 197.84 Gb/s (partition); top 197.53 Gb/s in S5 | S8, S5 |
+| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S9, S10 |
 | ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` |
 | NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` |
 | credit check and grant | one cycle | 1 | `make latency-sim` |
-| core flops behind clock gates | >= 95% | 99.27% | `make gated-share`, and on the final netlists |
-| SLVT share of cells | <= 28% | 0% at both levels | `make vt-share`, and on the final netlists |
-| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 62.3% | `make check-floorplan` on P7 |
-| die | <= 280,000 um2 | 349.92 x 793.8 um (277,767 um2) | T10 |
+| core flops behind clock gates | >= 95% | 99.27% | `make gated-share` |
+| SLVT share of cells | <= 28% | 0% at both levels | `make vt-share` |
+| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2) | S9 (goal), `make check-floorplan` |
+| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S10 (goal) |
 | channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T10 |
 | scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P7 and T10 |
-| coverage of lines and branches | >= 90% | partition 99.2%, 97.8% (top 98.6%, 97.6% in S5) | S8 |
-| mutants caught, all and control | 85%, 70% | partition 26 of 30, 18 of 20 (top 26 of 30, 16 of 20 in S5) | S8 |
+| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.1%, 98.2% | S9, S10 |
+| mutants caught, all and control | 85%, 70% | partition 26 of 30, 18 of 20; top 26 of 30, 16 of 20 | S9, S10 |
+| gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S9, S10 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P7 and T10 |
-| top gate-level runs from random and all-ones starts | every run | 24 of 24 on T9's netlists with the RTL step | `--only gatesim` (`runs/a_top_gatesim.rst`) |
-
-## Status
-
-Closed: the specification (`doc/interface.rst`, now with the bring-up bound and
-the transmit loss of a lane reset), the plan with measured sizes and a cell
-table by unit (`doc/plan.rst`), the review table (`doc/design_review.rst`), the
-protocol models (`make model`), the RTL at `WORD_BITS` = 256, both benches with
-link-up waits and reset-alone runs, both levels to GDS and hand-off views,
-flat timing from its own SDC, the clock tree limits over both levels, the idle
-power ratio, scan shift with the chain order checked, the pin table and its
-alignment check, equivalence from the RTL to the final netlists, the top's
-gate-level runs from arbitrary starts, and the top's IR drop in the sign-off
-command (on a trial of the final grid).
-
-Open:
-
-- The top's whole sign-off on T10 (next whole run). Its timing audit (clocks,
-  constrained, exceptions, sdc) has not finished in any run so far: it ran past
-  60 minutes at patience 3 twice (`runs/b_top_audit.rst`); patience is now 9.
-  Rows in `signoff/pending`.
-- The partition's global route still overflows (1,722 tracks on P7, 2,898 on
-  P5); detailed routing clears it (`runs/d_routability.rst`). The top's global
-  route overflows by 429 tracks on T10 at the spine's crossbar.
-- Release 1.0 (`signoff run ... --release` at both levels, the hand-off
-  manifest of the release build, release notes) waits for the top's PASS.
+| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass, 2 h 12 min at patience 9 | S10 (`runs/b_top_audit.rst`) |
+| continuous integration from a fresh clone, empty HOME | pass | 20 of 20 steps | `bash .ci/run` at `2e69156` |
 
 ## Using the repository
 
@@ -97,7 +108,9 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make eqcheck-LEVEL` | equivalence of the RTL and the level's synthesized netlist, and of that and the final netlist |
 | `make idle-power` | the idle power ratio over both levels' final netlists (outside CI) |
-| `make signoff` | both levels to GDS, the whole sign-off of each (with `--record`) and every own check |
+| `make -j3 signoff` | both levels to GDS, the whole sign-off of each (with `--record`) and every own check, the top's layout beside the partition's sign-off |
+| `make release` | the release bars at both levels (`--release`), each into `build/release/LEVEL` |
+| `make handoff-manifest` | the hand-off manifest of a clean tree, into `doc/handoff_manifest.txt` |
 | `make model` | the protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of one level |
 
