@@ -19,7 +19,7 @@ eight threads, and the layouts came out as P7 and T10 had:
    :header-rows: 1
 
    * - figure (``make flow-gate``)
-     - P7, session before
+     - P7 and T10 as first built
      - rebuild
    * - partition setup, hold
      - +26.47 ps, +16.22 ps
