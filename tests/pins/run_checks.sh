@@ -3,7 +3,11 @@ set -u
 cd "$(dirname "$0")/../.."
 failed=0
 output=$(mktemp)
-trap 'rm -f "$output"' EXIT
+fixtures=$(mktemp -d)
+trap 'rm -rf "$output" "$fixtures"' EXIT
+
+# The test layouts are written by make_fixtures.py, one fault in each.
+python3 tests/pins/make_fixtures.py "$fixtures" || { echo "cannot write the test layouts"; exit 2; }
 
 # Exit status, then lines that the output must hold, then "--" and the command.
 expect() {
@@ -31,8 +35,8 @@ expect() {
 }
 
 check() {
-  python3 scripts/pin_table.py check --port-def "tests/pins/${2:-port.def}" \
-    --port-lef tests/pins/port.lef --top-def "tests/pins/$1"
+  python3 scripts/pin_table.py check --port-def "$fixtures/${2:-port.def}" \
+    --port-lef "$fixtures/port.lef" --top-def "$fixtures/$1"
 }
 
 # PIN CHECK
@@ -50,9 +54,9 @@ expect 2 "missing DEF" -- check absent.def
 expect 2 "cannot read LAYER shape" -- check top_lane_offset.def port_unparsed.def
 
 # PIN TABLE
-expect 1 "pin egr_data[0]: no budget" -- python3 scripts/pin_table.py table --def tests/pins/port.def \
+expect 1 "pin egr_data[0]: no budget" -- python3 scripts/pin_table.py table --def "$fixtures/port.def" \
   --sdc func=tests/pins/uncovered.sdc --out /dev/null
-expect 2 "unknown command set_input_transition" -- python3 scripts/pin_table.py table --def tests/pins/port.def \
+expect 2 "unknown command set_input_transition" -- python3 scripts/pin_table.py table --def "$fixtures/port.def" \
   --sdc func=tests/pins/unknown_command.sdc --out /dev/null
 
 exit $failed
