@@ -259,7 +259,8 @@ Clocks and resets
   partitions' flops. Over P7 and T10 at SS the 104,376 registers of both levels
   see ``core_clk`` 556.7 to 591.4 ps after the top's port (mean 573.1 ps, skew
   34.7 ps; at FF 353.5 to 385.8 ps, skew 32.3 ps), by ``make flat-timing`` in
-  ``make signoff`` of commit ``f94fc51``, the mean of early and late arrival. The partition alone, from its own pin,
+  ``make signoff`` of commit ``f94fc51``, the mean of early and late arrival.
+  The partition alone, from its own pin,
   gave 261 to 341 ps of late arrival at SS in P4 (mean 309 ps, register files
   included), up to 71 ps over the plan's 270 ps, and the sum over both levels
   stays within 650 ps.
@@ -409,9 +410,9 @@ measures it over both levels' final netlists:
   and, at the top, the partitions are left out. Since the activity is from a
   zero-delay run, glitch power is not counted in either window.
 * The chip's figure is eight times the partition's plus the top's own, in each
-  window. The script fails if any pin lacks activity from the dump (bound 1%),
-  if more than 5% of the nets lack parasitics, or if a window or figure is
-  missing.
+  window. The script fails if more than 1% of the pins lack activity from the
+  dump, if more than 5% of the nets lack parasitics, or if a window or figure
+  is missing.
 
 From ``make idle-power`` in ``make signoff`` of commit ``f94fc51``, on P7 and T10:
 

@@ -23,7 +23,10 @@ The figures below come from commit `e5c2565`: the layouts P7 and T10 that
 `make -j3 signoff` built at commit `f94fc51` from an empty `build/` in a fresh
 checkout (the commits between change only the top's bench, the pending list
 and documents), the whole runs S9 and S10 recorded in `runs/signoff.csv`, and
-the own checks of that `make signoff`. Each figure names its run
+the own checks of that `make signoff`. The commits after `e5c2565` change
+documents, records, the hand-off manifest's header line and the way the pin
+check's test layouts are written, none of them an input of a layout or a
+sign-off check. Each figure names its run
 (`runs/runs.rst`, the records in `runs/`, `runs/f_fresh_build_signoff.rst` for
 this release). `VERSION` holds 1.0, `doc/release_notes.rst` gives the
 contents, how to rebuild, the known weaknesses and the open items, and
