@@ -115,9 +115,14 @@ Verification
 
 * Mutants that the partition's bench does not catch: numbers 14 (the root clock
   gate's test enable held at 1), 18 (a register file written on the other
-  edge), 25 (the receive FIFO's read level not forced to 0 in reset) and 26
-  (``close_first`` for a cut frame), and 94 and 96 of the control draw; 26 points
-  at cut frames that the bench does not reach. At the top: 4 (a counter's clock
+  edge) and 25 (the receive FIFO's read level not forced to 0 in reset), and 94
+  and 96 of the control draw. Survivor 26 (bit 1 of ``close_first`` inverted in
+  the reframer's full-word branch) is equivalent: ``make formal-reframer`` proves
+  the reframer with that bit inverted, in each of the walk's three iterations,
+  equal to the reframer at its word outputs from reset. That branch never runs
+  in a window that a cut ends, so it stores the first of the window's two
+  closes, and a second close, where there is one, is written later in the walk.
+  At the top: 4 (a counter's clock
   gate on the inverted clock), 13 (a pause raised for one cycle on an XON), 15
   (a descriptor write that the full queue cannot reach) and 22 (a receive core
   held busy, which only keeps its root clock gate open).

@@ -17,3 +17,32 @@ formal-fifo:
 	    || { echo "formal-fifo: task $$task did not pass"; exit 1; }; \
 	done
 	@echo "formal-fifo: $(FORMAL_FIFO_TASKS) passed"
+
+# Survivor 26 of the partition's mutation draw inverts bit 1 of close_first after its store
+# in the full-word branch of the reframer's walk, in one of the three unrolled iterations.
+# Each iteration's copy is proved equal to the reframer at its word outputs from reset. The
+# control task inverts bit 0 instead and must fail, so a proof that passes on anything fails.
+REFRAMER_PROOF_DIR := $(FORMAL_DIR)/reframer_close_first
+REFRAMER_PROOF_TASKS := iteration0 iteration1 iteration2
+
+.PHONY: formal-reframer
+formal-reframer:
+	rm -rf $(REFRAMER_PROOF_DIR)
+	mkdir -p $(REFRAMER_PROOF_DIR)
+	cp $(ROOT)/tests/formal/reframer_close_first.sby $(ROOT)/tests/formal/reframer_close_first.sv \
+	  $(ROOT)/rtl/lsw_crc_check.v $(ROOT)/rtl/lsw_crc32.v $(ROOT)/rtl/lsw_reframer.v $(REFRAMER_PROOF_DIR)
+	for iteration in 0 1 2; do \
+	  python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
+	    $(REFRAMER_PROOF_DIR)/bit1_iteration$$iteration.v --bit 1 --iteration $$iteration || exit 1; \
+	done
+	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
+	  $(REFRAMER_PROOF_DIR)/bit0_iteration1.v --bit 0 --iteration 1
+	cd $(REFRAMER_PROOF_DIR) && sby -f -j 4 reframer_close_first.sby $(REFRAMER_PROOF_TASKS) control \
+	  > run.log 2>&1; true
+	for task in $(REFRAMER_PROOF_TASKS); do \
+	  test -f $(REFRAMER_PROOF_DIR)/reframer_close_first_$$task/PASS \
+	    || { echo "formal-reframer: task $$task did not pass"; grep -h "summary\|DONE" $(REFRAMER_PROOF_DIR)/run.log; exit 1; }; \
+	done
+	test -f $(REFRAMER_PROOF_DIR)/reframer_close_first_control/FAIL \
+	  || { echo "formal-reframer: the control task did not fail"; exit 1; }
+	@echo "formal-reframer: $(REFRAMER_PROOF_TASKS) proved equivalent, control failed as it must"

@@ -51,7 +51,8 @@ Open at this commit:
   that it made equals the one given before for P7, T10 and S8, except the
   global-route overflow, which was read from another log line before
   (`runs/f_fresh_build_signoff.rst`).
-- Survivors of the mutant draws (partition 14, 18, 25, 26; top 4, 13, 15, 22)
+- Survivors of the mutant draws (partition 14, 18, 25; top 4, 13, 15, 22;
+  the partition's survivor 26 is proved equivalent by `make formal-reframer`)
   and the other known weaknesses in the release notes.
 - Global route overflows at both levels (1,992 tracks in the partition's final
   congestion report, 111 at the top), which detailed routing clears
@@ -108,6 +109,7 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make unit-cells` | each level's synthesized cells by unit, into the plan |
 | `make pictures` | placement by unit, global-route congestion and signal routing of each level, into `runs/` |
 | `make formal-fifo` | the row FIFOs' reset ordering, proved with each synchronizer resolving in two or three edges |
+| `make formal-reframer` | the partition's surviving mutant 26 proved equivalent at the reframer's outputs, with a control that must fail |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make eqcheck-LEVEL` | equivalence of the RTL and the level's synthesized netlist, and of that and the final netlist |
 | `make idle-power` | the idle power ratio over both levels' final netlists (outside CI) |
