@@ -123,7 +123,11 @@ Verification
   in a window that a cut ends, so it stores the first of the window's two
   closes, and a second close, where there is one, is written later in the walk.
   At the top: 4 (a counter's clock
-  gate on the inverted clock), 13 (a pause raised for one cycle on an XON), 15
+  gate on the inverted clock), 13 (bit 2 of an NFC block's pause count
+  inverted where the pause is first raised, which raises it for one cycle on an
+  XON and starts a pause of count 4 one cycle late; the benches judge a pause
+  by the frames that it holds back, and only a cycle-exact check of the pause
+  would see the shift), 15
   (a descriptor write that the full queue cannot reach) and 22 (a receive core
   held busy, which only keeps its root clock gate open).
 * No bench checks that the root clock gates close: a check in the top's
