@@ -1,0 +1,157 @@
+S11 to S14: the release bars, and make signoff from a clean clone
+=================================================================
+
+The top's release bars (S11) were run on the layouts P7 and T10 that
+``make signoff`` had built at commit ``f94fc51`` from an empty build folder,
+and that S9 and S10 had signed off. The partition's (S13) were run on the same
+layout built again by ``make signoff`` at commit ``a3154e0``. A release run holds its figures to the record in
+``runs/signoff.csv`` and allows nothing on the pending list, which is empty.
+
+S11: the top's release bars
+---------------------------
+
+``signoff run signoff/loden_lsw.toml -j 8 --release --out
+build/release/loden_lsw`` ran on T10 (with P7 in it), with S9's partition
+report in place for the levels check:
+
+.. code-block:: text
+
+   SIGNOFF PASS loden_lsw: 30 passed (n/a: frozen, antenna, rebuilt, faults)
+
+It took 11,615 s at eight threads and exited with status 0. The record check
+held 20 of 20 recorded figures; bench and gate-level runs passed 24 of 24 each;
+the mutant draw caught 26 of 30 and 16 of 20 controls with the same survivors
+as S10 (4, 13, 15, 22); the levels check read S9's report and passed; both
+goals passed. The drc check drew 560 of its 2,800 windows and judged them
+clean (the 472,896 markers of the kit's own 17 rules that it counts are not
+judged by it). The timing audit's groups ended at 9,862 s (exceptions and
+clocks), 9,865 s (constrained) and 9,901 s (sdc) from the start of the run, and
+ir at 4,374 s.
+
+The run's folder did not outlive the machine that ran it: the figures above were
+read from its report and log at the end of the run, and no excerpt of the
+report file itself was kept.
+
+make signoff in one command from a clean clone
+----------------------------------------------
+
+``make -j3 signoff`` ran once, uninterrupted, in a fresh clone of commit
+``a3154e0`` with an empty ``build/``, on a machine that had built nothing of
+the project before. It built both layouts from synthesis to GDS and views (the
+partition in 8 minutes, the top in 11 more), then ran the partition's whole
+sign-off (S12, four threads), every own check beside it, and the top's whole
+sign-off (S14, eight threads) once S12 had passed. The partition's layout, the top's layout,
+S12 and the own checks each ended with status 0. S14 was still running when
+this record was written, so its result and the command's final status are not
+part of it.
+
+The layouts are the ones that S9, S10 and S11 signed off. Both levels repeated the flow figures of P7
+and T10 (the flow gate lines in the table below), and S12 every recorded
+figure of S9.
+
+S12 gave
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed
+   N/A   record       figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lsw_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+S12 gave setup +34.551 ps (func, SS), hold +15.73 ps (func, FF), IR drop
+0.413% and 197.84 Gb/s a port, each as in S9, so ``--record`` changed no row
+of ``runs/signoff.csv``. The mutant draw caught 26 of 30 and 18 of 20 controls,
+as in S9, with one difference in the control set. Mutant 96
+(``window_lost`` inverted when a window loads) survived in S9 and was proved
+equivalent in S12, so the draw took mutant 111 in its place, which survived.
+Mutant 111 holds ``!ring_last[tail]`` at 1 in the reframer's drained-word
+write enable, so the last word of a frame is written even when it holds only
+CRC bytes. No bench has been shown to catch it. Why none does was not settled
+before this record was written.
+
+A first ``make -j3 signoff`` at the same commit, on the machine before this
+one, built the same layouts, gave the own checks' figures of the table below
+and a whole partition run with S12's result and figures, but the machine was
+replaced while its top run was going, and its folders went with it. That
+attempt is not counted here.
+
+S13: the partition's release bars
+---------------------------------
+
+``signoff run signoff/lsw_port.toml -j 4 --release --out
+build/release/lsw_port`` ran in the same clone on the partition layout of that
+``make signoff``, beside S12 and the own checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 2221 s
+   PASS  gatesim      24 of 24 items passed, 3708 s
+   PASS  mutants      2 of 2 items passed, 4319 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS lsw_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 4,938 s at four threads and exited with status 0. The record check
+held 24 of 24 recorded figures. The mutant draw caught 26 of 30 and 18 of 20
+controls with the survivors of S9 (14, 18, 25, 26; controls 94 and 96).
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` ran in another fresh clone of ``a3154e0`` with an empty home
+folder, beside the runs above:
+
+.. code-block:: text
+
+   PASS signoff-lsw_port (230 s)
+   PASS signoff-loden_lsw (700 s)
+   PASS formal-reframer (32 s)
+   PASS flow-lsw_port (363 s)
+   PASS pin-check (25 s)
+   PASS flat-timing (625 s)
+   21 passed, 0 failed
+
+It took 3,282 s and exited with status 0 (six of its 21 step lines shown).
+
+Own checks
+----------
+
+The own checks of the same ``make signoff`` gave the figures of the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - ``make signoff`` at ``a3154e0``
+     - README (P7 and T10)
+   * - ``make flow-gate``, setup and hold
+     - partition +26.47 ps, +16.22 ps; top +24.56 ps, +9.65 ps; 0 router DRC
+     - the same
+   * - ``make flat-timing``, func SS setup and FF hold
+     - +24.56 ps, +9.65 ps
+     - +24.56 ps, +9.65 ps
+   * - worst setup and hold over a partition pin
+     - +66.22 ps, +29.41 ps
+     - +66.22 ps, +29.41 ps
+   * - ``core_clk`` insertion at SS, skew at SS and FF
+     - 556.73 to 591.38 ps, 34.65 ps, 32.29 ps over 104,376 registers
+     - the same
+   * - ``make idle-power``
+     - 15.98% (partition 7.845 of 47.140 mW, top 5.400 of 49.418 mW)
+     - 15.98%, partition alone 16.64%
+   * - ``make gated-share``, ``make vt-share``
+     - 99.27%, 0% SLVT at both levels
+     - the same
+   * - ``make scan-shift``
+     - 22 of 22 chains, each top chain's four partition chains in order
+     - the same
+   * - ``make latency-sim``
+     - 6, 4 and 1 cycles
+     - the same
+   * - ``make check-floorplan``, ``make reset-sim``, ``make eqcheck-LEVEL``
+     - pass
+     - pass
+   * - ``make pin-check`` (not one of the own checks; the step of the same name
+       in the CI run above)
+     - pass (the CI run's step, in its own clone of ``a3154e0``)
+     - pass: 575 spine pins level in each of four pairs, 8,576 lane ports level
