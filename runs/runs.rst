@@ -331,3 +331,36 @@ named in the last column.
      - 33,683 (synthesis, buffers and ties aside)
      - 9,594
      - ``f_fresh_build_signoff.rst``
+   * - S11
+     - ``loden_lsw``
+     - release bars on T10, SIGNOFF PASS (30 checks, record 20 of 20)
+     - as S10
+     - n/a
+     - as S10
+     - n/a
+     - 0 (drc)
+     - as S10
+     - as S10
+     - ``g_release.rst``
+   * - S12
+     - ``lsw_port``
+     - whole sign-off in ``make signoff`` from a clean clone at ``a3154e0``, PASS
+     - +34.6
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - as S9
+     - as S9
+     - ``g_release.rst``
+   * - S13
+     - ``lsw_port``
+     - release bars on the layout of S12, SIGNOFF PASS (29 checks, record 24 of 24)
+     - +34.6
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - as S9
+     - as S9
+     - ``g_release.rst``
