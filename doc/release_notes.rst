@@ -56,7 +56,10 @@ Signed off
 
 Both levels gave SIGNOFF PASS from whole runs of the sign-off command on the
 layouts P7 and T10, recorded in ``runs/signoff.csv``: ``lsw_port`` in S9 (28
-checks) and ``loden_lsw`` in S10 (29 checks, its levels check reading S9). The
+checks, repeated from a clean clone by S12) and ``loden_lsw`` in S10 (29
+checks, its levels check reading S9). The release bars passed at both levels:
+S11 on T10 (30 checks) and S13 on the partition layout of S12 (29 checks),
+each holding every recorded figure (``runs/g_release.rst``). The
 figures are in the README's targets table, each with its run, and the records
 in ``runs/``. The statement of work's acceptance figures at this release: flat
 timing over both levels met in func and shift at SS and FF (setup +24.56 ps,
@@ -66,12 +69,13 @@ and the idle power ratio 15.98% (partition alone 16.64%) against 18%.
 Open items
 ~~~~~~~~~~
 
-* The release bars: ``make release`` has not been run. It follows the recorded
-  runs S9 and S10, whose figures it compares.
-* ``make signoff`` from a clean checkout was run, but its top sign-off was
-  stopped for a bench change and run again by hand (S10); the figures it made
-  equal those given before for P7, T10 and S8
-  (``runs/f_fresh_build_signoff.rst``).
+* ``make signoff`` from a clean clone at commit ``a3154e0`` rebuilt both
+  layouts with the same flow figures, and its partition run (S12, SIGNOFF
+  PASS) and own checks gave the figures of the README. Its top run (S14) had
+  not ended when the release notes were written, so the command has not yet
+  been seen to end with status 0 as one command.
+* The top's release run S11 passed, but its report folder was lost with the
+  machine that ran it; its figures were read from its report and log.
 * The weaknesses below.
 
 Known weaknesses
@@ -115,8 +119,11 @@ Verification
 
 * Mutants that the partition's bench does not catch: numbers 14 (the root clock
   gate's test enable held at 1), 18 (a register file written on the other
-  edge) and 25 (the receive FIFO's read level not forced to 0 in reset), and 94
-  and 96 of the control draw. Survivor 26 (bit 1 of ``close_first`` inverted in
+  edge) and 25 (the receive FIFO's read level not forced to 0 in reset), and 94,
+  96 and 111 of the control draws (111, the reframer's drained-word write
+  enable with ``!ring_last[tail]`` held at 1, which writes a frame's last word
+  when it holds only CRC bytes, was drawn in S12; why no bench catches it is
+  not settled). Survivor 26 (bit 1 of ``close_first`` inverted in
   the reframer's full-word branch) is equivalent: ``make formal-reframer`` proves
   the reframer with that bit inverted, in each of the walk's three iterations,
   equal to the reframer at its word outputs from reset. That branch never runs

@@ -19,39 +19,38 @@ the sign-off command counts as signed off.
 
 ## Release 1.0
 
-The figures below come from commit `e5c2565`: the layouts P7 and T10 that
-`make -j3 signoff` built at commit `f94fc51` from an empty `build/` in a fresh
-checkout (the commits between change only the top's bench, the pending list
-and documents), the whole runs S9 and S10 recorded in `runs/signoff.csv`, and
-the own checks of that `make signoff`. The commits after `e5c2565` change
-documents, records, the hand-off manifest's header line and the way the pin
-check's test layouts are written, none of them an input of a layout or a
-sign-off check. Each figure names its run
-(`runs/runs.rst`, the records in `runs/`, `runs/f_fresh_build_signoff.rst` for
-this release). `VERSION` holds 1.0, `doc/release_notes.rst` gives the
-contents, how to rebuild, the known weaknesses and the open items, and
-`doc/handoff_manifest.txt` lists every hand-off view that `make handoff` built
-from P7 and T10, with its size, SHA-256 sum and the commit it was built at.
+The figures below come from commit `a3154e0`. At that commit `make -j3 signoff`
+ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
+with the same flow figures; its partition run S12 gave SIGNOFF PASS with every
+figure of S9, and its own checks gave every figure in the table below. The
+commits after `a3154e0` change only run records and documents. Each figure
+names its run (`runs/runs.rst`, the records in `runs/`, and
+`runs/g_release.rst` for the release). `VERSION` holds 1.0,
+`doc/release_notes.rst` gives the contents, how to rebuild, the known
+weaknesses and the open items, and `doc/handoff_manifest.txt` lists every
+hand-off view that `make handoff` built from P7 and T10, with its size, SHA-256
+sum and the commit it was built at.
 
 Signed off:
 
-- `lsw_port`: S9, SIGNOFF PASS, 28 checks (every figure equal to S8's on the
-  same layout).
+- `lsw_port`: S9, SIGNOFF PASS, 28 checks, repeated from a clean clone by S12
+  (28 checks, the lock check included).
 - `loden_lsw`: S10, SIGNOFF PASS, 29 checks, the levels check reading S9.
+- Release bars: S11 (`loden_lsw`, 30 checks, on T10) and S13 (`lsw_port`, 29
+  checks, on the layout of S12), each SIGNOFF PASS with every recorded figure
+  held.
 
 Open at this commit:
 
-- The release bars (`make release`, `signoff run ... --release` at both
-  levels) have not been run. A release run compares its figures with the
-  record, so it follows S9 and S10, and the two runs take about 85 and 200
-  minutes.
-- `make signoff` ran in a fresh checkout with `build/` empty, but not as one
-  uninterrupted command: its run of the top's sign-off was stopped for a bench
-  change, and the top's whole run was started again by hand (S10). Every figure
-  that it made equals the one given before for P7, T10 and S8, except the
-  global-route overflow, which was read from another log line before
-  (`runs/f_fresh_build_signoff.rst`).
-- Survivors of the mutant draws (partition 14, 18, 25; top 4, 13, 15, 22;
+- The top's whole run inside that clean-clone `make signoff` (S14) had not
+  ended when this commit was made, so `make signoff` has not yet been seen to
+  end with status 0 as one command. Its other four steps ended with status 0.
+  An earlier `make signoff` ran its top sign-off by hand (S10,
+  `runs/f_fresh_build_signoff.rst`).
+- S11's report folder was lost with the machine that ran it; its figures were
+  read from its report and log at the end of the run (`runs/g_release.rst`).
+- Survivors of the mutant draws (partition 14, 18, 25, and the controls 94,
+  96 and 111; top 4, 13, 15, 22;
   the partition's survivor 26 is proved equivalent by `make formal-reframer`)
   and the other known weaknesses in the release notes.
 - Global route overflows at both levels (1,992 tracks in the partition's final
@@ -88,7 +87,8 @@ Open at this commit:
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S9, S10 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P7 and T10 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass, 2 h 12 min at patience 9 | S10 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 20 of 20 steps | `bash .ci/run` at `2e69156` |
+| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps | `bash .ci/run` at `a3154e0` |
+| release bars | SIGNOFF PASS | partition 29 checks, top 30 checks | S13, S11 |
 
 ## Using the repository
 
