@@ -120,10 +120,10 @@ Verification
 * Mutants that the partition's bench does not catch: numbers 14 (the root clock
   gate's test enable held at 1), 18 (a register file written on the other
   edge) and 25 (the receive FIFO's read level not forced to 0 in reset), and 94,
-  96 and 111 of the control draws (111, the reframer's drained-word write
-  enable with ``!ring_last[tail]`` held at 1, which writes a frame's last word
-  when it holds only CRC bytes, was drawn in S12; why no bench catches it is
-  not settled). Survivor 26 (bit 1 of ``close_first`` inverted in
+  96 and 111 of the control draws (111, drawn in S12, holds
+  ``ring_last[tail]`` at 1 inside ``!ring_last[tail]`` in the reframer's
+  drained-word write enable; by reading, every word before a frame's last is
+  full, so it changes nothing, but this is not proved). Survivor 26 (bit 1 of ``close_first`` inverted in
   the reframer's full-word branch) is equivalent: ``make formal-reframer`` proves
   the reframer with that bit inverted, in each of the walk's three iterations,
   equal to the reframer at its word outputs from reset. That branch never runs

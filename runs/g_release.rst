@@ -64,10 +64,17 @@ of ``runs/signoff.csv``. The mutant draw caught 26 of 30 and 18 of 20 controls,
 as in S9, with one difference in the control set. Mutant 96
 (``window_lost`` inverted when a window loads) survived in S9 and was proved
 equivalent in S12, so the draw took mutant 111 in its place, which survived.
-Mutant 111 holds ``!ring_last[tail]`` at 1 in the reframer's drained-word
-write enable, so the last word of a frame is written even when it holds only
-CRC bytes. No bench has been shown to catch it. Why none does was not settled
-before this record was written.
+Mutant 111 holds ``ring_last[tail]`` at 1
+inside ``!ring_last[tail]`` in the reframer's drained-word write enable, so
+every word is written only if it holds more than the four CRC bytes. The
+reframer closes a word before a frame's last only when the word is full (32
+bytes), and the word that closes a frame carries the last flag, so by reading
+of the closing branches the mutant changes no word's write enable. It was
+not proved equivalent. The same line with the whole term held at 1 (a frame's
+last word written even when it holds only CRC bytes), which is a different
+mutant, was run by hand in the simulator on the twelve bench runs of the
+partition: ten failed on frame length (the workload's 1,024-byte frames end
+in a word that holds only the CRC) and ``sleep`` and ``tx_cut`` passed.
 
 A first ``make -j3 signoff`` at the same commit, on the machine before this
 one, built the same layouts, gave the own checks' figures of the table below
