@@ -122,8 +122,10 @@ Verification
   edge) and 25 (the receive FIFO's read level not forced to 0 in reset), and 94,
   96 and 111 of the control draws (111, drawn in S12, holds
   ``ring_last[tail]`` at 1 inside ``!ring_last[tail]`` in the reframer's
-  drained-word write enable; by reading, every word before a frame's last is
-  full, so it changes nothing, but this is not proved). Survivor 26 (bit 1 of ``close_first`` inverted in
+  drained-word write enable; every word before a frame's last is full, so it
+  changes nothing, and ``make formal-reframer`` proves it equal to the
+  reframer at its word outputs from reset, with a control that holds the whole
+  term at 1 and must fail). Survivor 26 (bit 1 of ``close_first`` inverted in
   the reframer's full-word branch) is equivalent: ``make formal-reframer`` proves
   the reframer with that bit inverted, in each of the walk's three iterations,
   equal to the reframer at its word outputs from reset. That branch never runs

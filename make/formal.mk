@@ -22,6 +22,9 @@ formal-fifo:
 # in the full-word branch of the reframer's walk, in one of the three unrolled iterations.
 # Each iteration's copy is proved equal to the reframer at its word outputs from reset. The
 # control task inverts bit 0 instead and must fail, so a proof that passes on anything fails.
+# Control survivor 111 holds ring_last[tail] at 1 inside the drained word's write enable,
+# which leaves only the count test. It is proved equal the same way; its control holds the
+# whole last-word term at 1, which writes a frame's CRC-only last word, and must fail.
 REFRAMER_PROOF_DIR := $(FORMAL_DIR)/reframer_close_first
 REFRAMER_PROOF_TASKS := iteration0 iteration1 iteration2
 
@@ -46,3 +49,14 @@ formal-reframer:
 	test -f $(REFRAMER_PROOF_DIR)/reframer_close_first_control/FAIL \
 	  || { echo "formal-reframer: the control task did not fail"; exit 1; }
 	@echo "formal-reframer: $(REFRAMER_PROOF_TASKS) proved equivalent, control failed as it must"
+	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
+	  $(REFRAMER_PROOF_DIR)/write_last_held.v --write-held last
+	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
+	  $(REFRAMER_PROOF_DIR)/write_term_held.v --write-held term
+	cp $(ROOT)/tests/formal/reframer_write.sby $(REFRAMER_PROOF_DIR)
+	cd $(REFRAMER_PROOF_DIR) && sby -f -j 2 reframer_write.sby last_held control > write.log 2>&1; true
+	test -f $(REFRAMER_PROOF_DIR)/reframer_write_last_held/PASS \
+	  || { echo "formal-reframer: task last_held did not pass"; grep -h "summary\|DONE" $(REFRAMER_PROOF_DIR)/write.log; exit 1; }
+	test -f $(REFRAMER_PROOF_DIR)/reframer_write_control/FAIL \
+	  || { echo "formal-reframer: the write-enable control did not fail"; exit 1; }
+	@echo "formal-reframer: last_held proved equivalent, its control failed as it must"

@@ -69,8 +69,11 @@ inside ``!ring_last[tail]`` in the reframer's drained-word write enable, so
 every word is written only if it holds more than the four CRC bytes. The
 reframer closes a word before a frame's last only when the word is full (32
 bytes), and the word that closes a frame carries the last flag, so by reading
-of the closing branches the mutant changes no word's write enable. It was
-not proved equivalent. The same line with the whole term held at 1 (a frame's
+of the closing branches the mutant changes no word's write enable.
+``make formal-reframer`` now proves it: the reframer with that term held is
+equal to the reframer at its word outputs from reset (PDR, 26 s), and a
+control copy with the whole term held at 1 fails at step 5 on the write
+enable, as it must. The same line with the whole term held at 1 (a frame's
 last word written even when it holds only CRC bytes), which is a different
 mutant, was run by hand in the simulator on the twelve bench runs of the
 partition: ten failed on frame length (the workload's 1,024-byte frames end

@@ -49,9 +49,9 @@ Open at this commit:
   `runs/f_fresh_build_signoff.rst`).
 - S11's report folder was lost with the machine that ran it; its figures were
   read from its report and log at the end of the run (`runs/g_release.rst`).
-- Survivors of the mutant draws (partition 14, 18, 25, and the controls 94,
-  96 and 111; top 4, 13, 15, 22;
-  the partition's survivor 26 is proved equivalent by `make formal-reframer`)
+- Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
+  and 96; top 4, 13, 15, 22; the partition's survivor 26 and its control
+  survivor 111 are proved equivalent by `make formal-reframer`)
   and the other known weaknesses in the release notes.
 - Global route overflows at both levels (1,992 tracks in the partition's final
   congestion report, 111 at the top), which detailed routing clears
@@ -109,7 +109,7 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make unit-cells` | each level's synthesized cells by unit, into the plan |
 | `make pictures` | placement by unit, global-route congestion and signal routing of each level, into `runs/` |
 | `make formal-fifo` | the row FIFOs' reset ordering, proved with each synchronizer resolving in two or three edges |
-| `make formal-reframer` | the partition's surviving mutant 26 proved equivalent at the reframer's outputs, with a control that must fail |
+| `make formal-reframer` | the partition's surviving mutants 26 and 111 proved equivalent at the reframer's outputs, each with a control that must fail |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make eqcheck-LEVEL` | equivalence of the RTL and the level's synthesized netlist, and of that and the final netlist |
 | `make idle-power` | the idle power ratio over both levels' final netlists (outside CI) |
