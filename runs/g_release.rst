@@ -71,7 +71,7 @@ reframer closes a word before a frame's last only when the word is full (32
 bytes), and the word that closes a frame carries the last flag, so by reading
 of the closing branches the mutant changes no word's write enable.
 ``make formal-reframer`` now proves it: the reframer with that term held is
-equal to the reframer at its word outputs from reset (PDR, 26 s), and a
+equal to the reframer at its word outputs from reset (PDR, 39 s in ``make formal-reframer``), and a
 control copy with the whole term held at 1 fails at step 5 on the write
 enable, as it must. The same line with the whole term held at 1 (a frame's
 last word written even when it holds only CRC bytes), which is a different

@@ -23,7 +23,8 @@ The figures below come from commit `a3154e0`. At that commit `make -j3 signoff`
 ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
 with the same flow figures; its partition run S12 gave SIGNOFF PASS with every
 figure of S9, and its own checks gave every figure in the table below. The
-commits after `a3154e0` change only run records and documents. Each figure
+commits after `a3154e0` change run records, documents and the formal proof of
+`make formal-reframer`, none of them an input of a layout or a sign-off check. Each figure
 names its run (`runs/runs.rst`, the records in `runs/`, and
 `runs/g_release.rst` for the release). `VERSION` holds 1.0,
 `doc/release_notes.rst` gives the contents, how to rebuild, the known
