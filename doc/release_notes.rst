@@ -59,7 +59,10 @@ layouts P7 and T10, recorded in ``runs/signoff.csv``: ``lsw_port`` in S9 (28
 checks, repeated from a clean clone by S12) and ``loden_lsw`` in S10 (29
 checks, its levels check reading S9). The release bars passed at both levels:
 S11 on T10 (30 checks) and S13 on the partition layout of S12 (29 checks),
-each holding every recorded figure (``runs/g_release.rst``). The
+each holding every recorded figure (``runs/g_release.rst``). ``make signoff``
+from a clean clone at commit ``a3154e0`` rebuilt both layouts with the same
+flow figures, repeated both whole runs (S12 and S14, SIGNOFF PASS with every
+recorded figure unchanged) and the own checks, and ended with status 0. The
 figures are in the README's targets table, each with its run, and the records
 in ``runs/``. The statement of work's acceptance figures at this release: flat
 timing over both levels met in func and shift at SS and FF (setup +24.56 ps,
@@ -69,11 +72,6 @@ and the idle power ratio 15.98% (partition alone 16.64%) against 18%.
 Open items
 ~~~~~~~~~~
 
-* ``make signoff`` from a clean clone at commit ``a3154e0`` rebuilt both
-  layouts with the same flow figures, and its partition run (S12, SIGNOFF
-  PASS) and own checks gave the figures of the README. Its top run (S14) had
-  not ended when the release notes were written, so the command has not yet
-  been seen to end with status 0 as one command.
 * The top's release run S11 passed, but its report folder was lost with the
   machine that ran it; its figures were read from its report and log.
 * The weaknesses below.

@@ -40,10 +40,23 @@ make signoff in one command from a clean clone
 the project before. It built both layouts from synthesis to GDS and views (the
 partition in 8 minutes, the top in 11 more), then ran the partition's whole
 sign-off (S12, four threads), every own check beside it, and the top's whole
-sign-off (S14, eight threads) once S12 had passed. The partition's layout, the top's layout,
-S12 and the own checks each ended with status 0. S14 was still running when
-this record was written, so its result and the command's final status are not
-part of it.
+sign-off (S14, eight threads) once S12 had passed. Every step ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS loden_lsw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   make signoff: layout-lsw_port exit 0
+   make signoff: layout-loden_lsw exit 0
+   make signoff: run-lsw_port exit 0
+   make signoff: run-loden_lsw exit 0
+   make signoff: own-checks exit 0
+   exit 0 after 15279 s
+
+S14 gave setup +28.42 ps (func, SS), hold +9.33 ps (func, FF), IR drop 2.17%
+and 197.53 Gb/s a port, each as in S10, and ``--record`` changed no row of
+``runs/signoff.csv``. Its levels check read S12's report and passed, its
+timing audit ended at 8,616 s and drc at 10,304 s, and its mutant draw caught
+26 of 30 and 16 of 20 controls with the survivors 4, 13, 15 and 22.
 
 The layouts are the ones that S9, S10 and S11 signed off. Both levels repeated the flow figures of P7
 and T10 (the flow gate lines in the table below), and S12 every recorded

@@ -364,3 +364,14 @@ named in the last column.
      - as S9
      - as S9
      - ``g_release.rst``
+   * - S14
+     - ``loden_lsw``
+     - whole sign-off in ``make signoff`` from a clean clone at ``a3154e0``, PASS
+     - +28.4
+     - n/a
+     - +9.3
+     - n/a
+     - 0 (drc)
+     - as S10
+     - as S10
+     - ``g_release.rst``

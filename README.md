@@ -21,8 +21,9 @@ the sign-off command counts as signed off.
 
 The figures below come from commit `a3154e0`. At that commit `make -j3 signoff`
 ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
-with the same flow figures; its partition run S12 gave SIGNOFF PASS with every
-figure of S9, and its own checks gave every figure in the table below. The
+with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF PASS
+with every figure of S9 and S10, its own checks gave every figure in the table
+below, and the command ended with status 0 after 15,279 s. The
 commits after `a3154e0` change run records, documents and the formal proof of
 `make formal-reframer`, none of them an input of a layout or a sign-off check. Each figure
 names its run (`runs/runs.rst`, the records in `runs/`, and
@@ -36,18 +37,14 @@ Signed off:
 
 - `lsw_port`: S9, SIGNOFF PASS, 28 checks, repeated from a clean clone by S12
   (28 checks, the lock check included).
-- `loden_lsw`: S10, SIGNOFF PASS, 29 checks, the levels check reading S9.
+- `loden_lsw`: S10, SIGNOFF PASS, 29 checks, the levels check reading S9,
+  repeated from a clean clone by S14 (29 checks, the levels check reading S12).
 - Release bars: S11 (`loden_lsw`, 30 checks, on T10) and S13 (`lsw_port`, 29
   checks, on the layout of S12), each SIGNOFF PASS with every recorded figure
   held.
 
 Open at this commit:
 
-- The top's whole run inside that clean-clone `make signoff` (S14) had not
-  ended when this commit was made, so `make signoff` has not yet been seen to
-  end with status 0 as one command. Its other four steps ended with status 0.
-  An earlier `make signoff` ran its top sign-off by hand (S10,
-  `runs/f_fresh_build_signoff.rst`).
 - S11's report folder was lost with the machine that ran it; its figures were
   read from its report and log at the end of the run (`runs/g_release.rst`).
 - Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
