@@ -26,7 +26,7 @@ formal-fifo:
 # which leaves only the count test. It is proved equal the same way; its control holds the
 # whole last-word term at 1, which writes a frame's CRC-only last word, and must fail.
 REFRAMER_PROOF_DIR := $(FORMAL_DIR)/reframer_close_first
-REFRAMER_PROOF_TASKS := iteration0 iteration1 iteration2
+REFRAMER_PROOF_TASKS := iteration0 iteration1 iteration2 write_last_held
 
 .PHONY: formal-reframer
 formal-reframer:
@@ -40,23 +40,18 @@ formal-reframer:
 	done
 	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
 	  $(REFRAMER_PROOF_DIR)/bit0_iteration1.v --bit 0 --iteration 1
-	cd $(REFRAMER_PROOF_DIR) && sby -f -j 4 reframer_close_first.sby $(REFRAMER_PROOF_TASKS) control \
+	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
+	  $(REFRAMER_PROOF_DIR)/write_last_held.v --write-held last
+	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
+	  $(REFRAMER_PROOF_DIR)/write_term_held.v --write-held term
+	cd $(REFRAMER_PROOF_DIR) && sby -f -j 4 reframer_close_first.sby $(REFRAMER_PROOF_TASKS) control write_control \
 	  > run.log 2>&1; true
 	for task in $(REFRAMER_PROOF_TASKS); do \
 	  test -f $(REFRAMER_PROOF_DIR)/reframer_close_first_$$task/PASS \
 	    || { echo "formal-reframer: task $$task did not pass"; grep -h "summary\|DONE" $(REFRAMER_PROOF_DIR)/run.log; exit 1; }; \
 	done
-	test -f $(REFRAMER_PROOF_DIR)/reframer_close_first_control/FAIL \
-	  || { echo "formal-reframer: the control task did not fail"; exit 1; }
-	@echo "formal-reframer: $(REFRAMER_PROOF_TASKS) proved equivalent, control failed as it must"
-	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
-	  $(REFRAMER_PROOF_DIR)/write_last_held.v --write-held last
-	python3 $(ROOT)/tests/formal/mutate_reframer.py $(ROOT)/rtl/lsw_reframer.v \
-	  $(REFRAMER_PROOF_DIR)/write_term_held.v --write-held term
-	cp $(ROOT)/tests/formal/reframer_write.sby $(REFRAMER_PROOF_DIR)
-	cd $(REFRAMER_PROOF_DIR) && sby -f -j 2 reframer_write.sby last_held control > write.log 2>&1; true
-	test -f $(REFRAMER_PROOF_DIR)/reframer_write_last_held/PASS \
-	  || { echo "formal-reframer: task last_held did not pass"; grep -h "summary\|DONE" $(REFRAMER_PROOF_DIR)/write.log; exit 1; }
-	test -f $(REFRAMER_PROOF_DIR)/reframer_write_control/FAIL \
-	  || { echo "formal-reframer: the write-enable control did not fail"; exit 1; }
-	@echo "formal-reframer: last_held proved equivalent, its control failed as it must"
+	for task in control write_control; do \
+	  test -f $(REFRAMER_PROOF_DIR)/reframer_close_first_$$task/FAIL \
+	    || { echo "formal-reframer: the control task $$task did not fail"; exit 1; }; \
+	done
+	@echo "formal-reframer: $(REFRAMER_PROOF_TASKS) proved equivalent, both controls failed as they must"

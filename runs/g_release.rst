@@ -58,7 +58,7 @@ and 197.53 Gb/s a port, each as in S10, and ``--record`` changed no row of
 timing audit ended at 8,616 s and drc at 10,304 s, and its mutant draw caught
 26 of 30 and 16 of 20 controls with the survivors 4, 13, 15 and 22.
 
-The layouts are the ones that S9, S10 and S11 signed off. Both levels repeated the flow figures of P7
+Both levels repeated the flow figures of P7
 and T10 (the flow gate lines in the table below), and S12 every recorded
 figure of S9.
 
@@ -67,8 +67,9 @@ S12 gave
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  mutants      2 of 2 items passed
-   N/A   record       figures were written to runs/signoff.csv, not compared
+   PASS  gatesim      24 of 24 items passed, 4179 s
+   PASS  mutants      2 of 2 items passed, 4488 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lsw_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 S12 gave setup +34.551 ps (func, SS), hold +15.73 ps (func, FF), IR drop
@@ -84,7 +85,7 @@ reframer closes a word before a frame's last only when the word is full (32
 bytes), and the word that closes a frame carries the last flag, so by reading
 of the closing branches the mutant changes no word's write enable.
 ``make formal-reframer`` now proves it: the reframer with that term held is
-equal to the reframer at its word outputs from reset (PDR, 39 s in ``make formal-reframer``), and a
+equal to the reframer at its word outputs from reset (PDR, 39 s when first run alone), and a
 control copy with the whole term held at 1 fails at step 5 on the write
 enable, as it must. The same line with the whole term held at 1 (a frame's
 last word written even when it holds only CRC bytes), which is a different

@@ -45,6 +45,8 @@ Signed off:
 
 Open at this commit:
 
+- Continuous integration last ran at `a3154e0`. Of the commits after it, only
+  `make formal-reframer` changes a check; it was run alone and passed.
 - S11's report folder was lost with the machine that ran it; its figures were
   read from its report and log at the end of the run (`runs/g_release.rst`).
 - Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
