@@ -120,10 +120,28 @@ VIEW_NAME_SS := slow
 VIEW_NAME_TT := typ
 VIEW_NAME_FF := fast
 
+# The views are written again when the database is newer, or when the content of a file
+# that they are written from changes: the script, the views SDC and the level's constraint
+# files, the libraries, and at the top the partition's views. The stamp holds the SHA-256
+# sums of those files and is rewritten only when a sum changes, so a checkout that only
+# renews their dates writes nothing again.
+VIEW_INPUTS = $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/scripts/layer_rc.tcl \
+	$(ROOT)/constraints/$(1)_views.sdc $(sort $(wildcard $(ROOT)/constraints/$(1)/*.sdc)) \
+	$(CORNER_FILES_SS) $(CORNER_FILES_TT) $(CORNER_FILES_FF) $(filter-out $(PORT_VIEWS)/%,$(MACRO_LIBS_$(1))) \
+	$(if $(BLACKBOXES_$(1)),$(foreach corner,slow typ fast,$(PORT_VIEWS)/lsw_port_$(corner).lib))
+.PHONY: FORCE
+FORCE:
+
 define views_rule
 $(1)-views: $(BUILD_$(1))/views/$(1)_slow.lib
 
-$(BUILD_$(1))/views/$(1)_slow.lib $(BUILD_$(1))/views/$(1).lef: $(call results,$(1))/$(VIEW_STAGE).odb
+$(BUILD_$(1))/views/inputs.sha256: FORCE $(if $(BLACKBOXES_$(1)),$(PORT_VIEWS)/lsw_port_slow.lib)
+	mkdir -p $$(@D)
+	@cd $(ROOT) && sha256sum $$(patsubst $(ROOT)/%,%,$$(call VIEW_INPUTS,$(1))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) views: inputs changed"; fi
+
+$(BUILD_$(1))/views/$(1)_slow.lib $(BUILD_$(1))/views/$(1).lef: $(call results,$(1))/$(VIEW_STAGE).odb \
+		$(BUILD_$(1))/views/inputs.sha256
 	mkdir -p $(BUILD_$(1))/views
 	$$(foreach corner,SS TT FF,\
 	  LIBERTY_FILES="$$(CORNER_FILES_$$(corner)) $(filter-out $(PORT_VIEWS)/%,$(MACRO_LIBS_$(1))) \

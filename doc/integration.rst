@@ -13,8 +13,14 @@ Views
 ``make handoff`` gathers the views that chip integration receives into
 ``build/handoff/``, one folder a level. Each is copied from the level's final
 build as the rules ``LEVEL-views`` and ``LEVEL-gds`` leave it, and the final
-DEF that sign-off reads (``LEVEL-def``) is brought up to date with them. Only a
-view that is missing or older than its database is made again. An old GDS stops
+DEF that sign-off reads (``LEVEL-def``) is brought up to date with them. The
+timing views and LEF are written again when they are missing, older than their
+database, or when the content of a file that they are written from changes:
+the views script, the views SDC and the level's constraint files, the
+libraries, and at the top the partition's three timing views. The last are kept
+as SHA-256 sums in ``views/inputs.sha256``, which is rewritten only when a sum
+changes, so a checkout that renews only the files' dates writes no view again.
+The GDS, netlist and SPEF follow the final database by date. An old GDS stops
 the target instead, because the GDS rule starts again from synthesis.
 
 The target then writes ``MANIFEST.txt`` with the size and SHA-256 sum of every

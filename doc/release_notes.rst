@@ -165,9 +165,11 @@ Verification
 Hand-off and timing
 ~~~~~~~~~~~~~~~~~~~
 
-* The hand-off views are rebuilt by timestamps, so a view older than its
-  database is remade, but a changed source with an unchanged database is not
-  noticed; the top's views do not depend on the partition's views in make.
+* The hand-off GDS, netlist and SPEF follow the final database by date, and
+  the flow's stages remake what is older than its inputs, so a checkout that
+  renews the sources' dates sets off the flow again. The timing views and LEF
+  alone follow their inputs' content (script, views SDC, constraint files,
+  libraries and, at the top, the partition's views).
 * The handed-off SDCs use the sign-off command's mean-arrival procedures
   (``at_mean_arrival``); a tool without them needs each budget's reference pin
   by hand.

@@ -1,7 +1,8 @@
 # HAND-OFF
 # Every view that chip integration receives, copied from the level's final build into one
 # folder, with a manifest of sizes and SHA-256 sums. The views rule runs again where its
-# output is missing or older than the database, the GDS rule only where the GDS is missing.
+# output is missing or older than the database, or where the content of its inputs changed
+# (the stamp in the Makefile's views rule); the GDS rule only where the GDS is missing.
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 
 # Liberty and SPEF corners, named as the views rule names them
