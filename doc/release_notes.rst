@@ -59,7 +59,9 @@ layouts P7 and T10, recorded in ``runs/signoff.csv``: ``lsw_port`` in S9 (28
 checks, repeated from a clean clone by S12) and ``loden_lsw`` in S10 (29
 checks, its levels check reading S9). The release bars passed at both levels:
 S11 on T10 (30 checks) and S13 on the partition layout of S12 (29 checks),
-each holding every recorded figure (``runs/g_release.rst``). ``make signoff``
+each holding every recorded figure (``runs/g_release.rst``); S16 ran the top's
+again (30 checks) on both layouts built once more, after the partition's whole
+run S15 on the same layout, and its report was kept. ``make signoff``
 from a clean clone at commit ``a3154e0`` rebuilt both layouts with the same
 flow figures, repeated both whole runs (S12 and S14, SIGNOFF PASS with every
 recorded figure unchanged) and the own checks, and ended with status 0. The
@@ -72,8 +74,6 @@ and the idle power ratio 15.98% (partition alone 16.64%) against 18%.
 Open items
 ~~~~~~~~~~
 
-* The top's release run S11 passed, but its report folder was lost with the
-  machine that ran it; its figures were read from its report and log.
 * The weaknesses below.
 
 Known weaknesses

@@ -1,11 +1,14 @@
-S11 to S14: the release bars, and make signoff from a clean clone
+S11 to S16: the release bars, and make signoff from a clean clone
 =================================================================
 
 The top's release bars (S11) were run on the layouts P7 and T10 that
 ``make signoff`` had built at commit ``f94fc51`` from an empty build folder,
 and that S9 and S10 had signed off. The partition's (S13) were run on the same
-layout built again by ``make signoff`` at commit ``a3154e0``. A release run holds its figures to the record in
-``runs/signoff.csv`` and allows nothing on the pending list, which is empty.
+layout built again by ``make signoff`` at commit ``a3154e0``. S16 ran the
+top's release bars again on layouts built once more, after S15 had signed off
+the partition, so that the report of a top release run is kept. A release run
+holds its figures to the record in ``runs/signoff.csv`` and allows nothing on
+the pending list, which is empty.
 
 S11: the top's release bars
 ---------------------------
@@ -119,6 +122,63 @@ It took 4,938 s at four threads and exited with status 0. The record check
 held 24 of 24 recorded figures. The mutant draw caught 26 of 30 and 18 of 20
 controls with the survivors of S9 (14, 18, 25, 26; controls 94 and 96).
 
+S15 and S16: the top's release bars again, with the report kept
+----------------------------------------------------------------
+
+On a new machine with an empty ``build/``, ``make signoff-layout-loden_lsw``
+built both layouts again from synthesis to GDS, views and DEF at commit
+``fd2f0a6`` (both levels in 5 min 42 s on this machine). ``make flow-gate``
+gave the figures of P7 and T10: partition setup +26.47 ps and hold +16.22 ps,
+top +24.56 ps and +9.65 ps, 0 router DRC. The sign-off inputs (RTL, bench,
+constraints, ``signoff/``) are the same at ``5f8d08b``, the commit that the
+tree held for most of both runs.
+
+S15 is the partition's whole run on that layout, without ``--record``, so that
+its record check held its figures to ``runs/signoff.csv``; the top's levels
+check reads its report. ``signoff run signoff/lsw_port.toml -j 4``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 1572 s
+   PASS  drc          3 of 3 items passed, 2001 s
+   PASS  gatesim      24 of 24 items passed, 2245 s
+   PASS  mutants      2 of 2 items passed, 2532 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS lsw_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It exited with status 0 after 2,548 s. The mutant draw left the survivors of
+S12: 14, 18, 25 and 26, and the controls 94 and 111.
+
+S16 followed it. ``signoff run signoff/loden_lsw.toml -j 8 --release --out
+build/release/loden_lsw``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 546 s
+   PASS  gatesim      24 of 24 items passed, 807 s
+   PASS  ir           2 of 2 items passed, 1388 s
+   PASS  mutants      2 of 2 items passed, 2888 s
+   PASS  clocks       13 of 13 items passed, 4333 s
+   PASS  exceptions   3 of 3 items passed, 4333 s
+   PASS  constrained  19 of 19 items passed, 4333 s
+   PASS  sdc          29 of 29 items passed, 4343 s
+   PASS  drc          3 of 3 items passed, 5550 s
+           note: the deck ran on 560 of the die's 2800 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS loden_lsw: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It exited with status 0 after 5,553 s at eight threads. Its report gives setup
++28.422 ps (func, SS), hold +9.33 ps (func, FF), IR drop 2.171% (15.2 mV),
+197.53 Gb/s a port, 99.14% of lines and 98.20% of branches, and mutants
+caught 86.7% (26 of 30) and 80% of controls (16 of 20), with the survivors of
+S10, S11 and S14: 4, 13, 15 and 22, and the controls 93, 100, 105 and 107.
+Every figure is as in S11, and the timing audit ended at 4,343 s from the
+start where S11's had ended at 9,901 s on the slower machine.
+
 Continuous integration
 ----------------------
 
@@ -136,6 +196,24 @@ folder, beside the runs above:
    21 passed, 0 failed
 
 It took 3,282 s and exited with status 0 (six of its 21 step lines shown).
+
+The project's CI ran the same command on commit ``fd2f0a6`` and passed, in
+3,187 s; its log is not kept here. ``bash .ci/run`` ran again in a fresh clone
+of ``5f8d08b`` (the commit that made the hand-off views follow their inputs'
+content) with an empty home folder, on the machine of S15 and S16 above and
+beside S15:
+
+.. code-block:: text
+
+   PASS signoff-lsw_port (178 s)
+   PASS signoff-loden_lsw (346 s)
+   PASS formal-reframer (22 s)
+   PASS flow-lsw_port (166 s)
+   PASS pin-check (11 s)
+   PASS flat-timing (354 s)
+   21 passed, 0 failed
+
+It took 1,726 s and exited with status 0 (six of its 21 step lines shown).
 
 Own checks
 ----------

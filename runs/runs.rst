@@ -375,3 +375,25 @@ named in the last column.
      - as S10
      - as S10
      - ``g_release.rst``
+   * - S15
+     - ``lsw_port``
+     - whole sign-off of the layout rebuilt at ``fd2f0a6``, PASS (29 checks, record 24 of 24)
+     - +34.6
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - as S9
+     - as S9
+     - ``g_release.rst``
+   * - S16
+     - ``loden_lsw``
+     - release bars on the layout rebuilt at ``fd2f0a6``, levels reading S15, SIGNOFF PASS (30 checks, record 20 of 20)
+     - +28.4
+     - n/a
+     - +9.3
+     - n/a
+     - 0 (drc)
+     - as S10
+     - as S10
+     - ``g_release.rst``

@@ -25,7 +25,11 @@ with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF P
 with every figure of S9 and S10, its own checks gave every figure in the table
 below, and the command ended with status 0 after 15,279 s. The
 commits after `a3154e0` change run records, documents and the formal proof of
-`make formal-reframer`, none of them an input of a layout or a sign-off check. Each figure
+`make formal-reframer`, none of them an input of a layout or a sign-off check;
+`5f8d08b` makes the hand-off views follow their inputs' content. On layouts
+built again at `fd2f0a6`, with the same flow figures, the partition's whole
+run S15 and the top's release run S16 gave SIGNOFF PASS with every recorded
+figure held, and kept S16's report. Each figure
 names its run (`runs/runs.rst`, the records in `runs/`, and
 `runs/g_release.rst` for the release). `VERSION` holds 1.0,
 `doc/release_notes.rst` gives the contents, how to rebuild, the known
@@ -41,14 +45,14 @@ Signed off:
   repeated from a clean clone by S14 (29 checks, the levels check reading S12).
 - Release bars: S11 (`loden_lsw`, 30 checks, on T10) and S13 (`lsw_port`, 29
   checks, on the layout of S12), each SIGNOFF PASS with every recorded figure
-  held.
+  held; S16 repeated the top's (30 checks, the levels check reading S15, the
+  partition's whole run on the same rebuilt layout).
 
 Open at this commit:
 
-- Continuous integration last ran at `a3154e0`. Of the commits after it, only
-  `make formal-reframer` changes a check; it was run alone and passed.
-- S11's report folder was lost with the machine that ran it; its figures were
-  read from its report and log at the end of the run (`runs/g_release.rst`).
+- Continuous integration last ran at `5f8d08b` (`bash .ci/run` in a fresh
+  clone with an empty home folder, 21 of 21 steps); the commits after it change
+  run records and documents only.
 - Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
   and 96; top 4, 13, 15, 22; the partition's survivor 26 and its control
   survivor 111 are proved equivalent by `make formal-reframer`)
@@ -87,8 +91,8 @@ Open at this commit:
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S9, S10 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P7 and T10 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass, 2 h 12 min at patience 9 | S10 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps | `bash .ci/run` at `a3154e0` |
-| release bars | SIGNOFF PASS | partition 29 checks, top 30 checks | S13, S11 |
+| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps | `bash .ci/run` at `a3154e0` and at `5f8d08b` |
+| release bars | SIGNOFF PASS | partition 29 checks, top 30 checks | S13; S11, repeated by S16 |
 
 ## Using the repository
 
