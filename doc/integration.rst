@@ -30,6 +30,14 @@ file that sources one that the hand-off lacks. For a release,
 ``make handoff-manifest`` copies the manifest of a clean tree to
 ``doc/handoff_manifest.txt``.
 
+Each GDS file carries the time at which it was written in its library and
+structure records, so its SHA-256 sum changes with every build. With both
+layouts built again from an empty build folder at commit ``fd2f0a6``,
+``make handoff`` at ``976c730`` gave 40 of the 42 files of
+``doc/handoff_manifest.txt`` byte for byte, the SPEF, netlists, Liberty, LEF,
+SDC and bump file among them; the two GDS files had the same sizes and other
+sums, and were not compared beyond that.
+
 .. list-table::
    :header-rows: 1
 

@@ -170,6 +170,9 @@ Hand-off and timing
   renews the sources' dates sets off the flow again. The timing views and LEF
   alone follow their inputs' content (script, views SDC, constraint files,
   libraries and, at the top, the partition's views).
+* The GDS files carry their write time, so their SHA-256 sums in the manifest
+  change with every build and a rebuilt GDS can be told from the released one
+  only by size and sum; its content beyond the dates has not been compared.
 * The handed-off SDCs use the sign-off command's mean-arrival procedures
   (``at_mean_arrival``); a tool without them needs each budget's reference pin
   by hand.
