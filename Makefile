@@ -47,13 +47,27 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 all: final
 
+# CONTENT STAMPS
+# A rule that depends on a stamp runs again when the content of the stamp's files changes,
+# not their dates, which every new checkout renews (scripts/content_stamp.sh).
+.PHONY: FORCE
+FORCE:
+content_stamp = cd $(ROOT) && scripts/content_stamp.sh "$(1)" $(2) $(patsubst $(ROOT)/%,%,$(3))
+
 # SYNTHESIS
-# A new netlist replaces the flow's copy and drops every database made from the old one.
+# A new netlist replaces the flow's copy and drops every database made from the old one, so
+# it is made only when the content of its inputs changes: the RTL, the level's constraints,
+# the synthesis script, and the macros' views (at the top, the partition's slow view and LEF).
+SYNTH_INPUTS = $(SOURCES_$(1)) $(ROOT)/constraints/$(1).sdc $(sort $(wildcard $(ROOT)/constraints/$(1)/*.sdc)) \
+	$(TOOLS_DIR)/synth.tcl $(filter %.lib,$(MACRO_LIBS_$(1))) $(MACRO_LEFS_$(1))
+
 define synth_rule
 $(1)-synth: $(call results,$(1))/1_2_yosys.v
 
-$(BUILD_$(1))/synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraints/$(1).sdc $(wildcard $(ROOT)/constraints/$(1)/*.sdc) \
-		$(TOOLS_DIR)/synth.tcl $(filter %.lib,$(MACRO_LIBS_$(1)))
+$(BUILD_$(1))/synth/inputs.sha256: FORCE $(filter $(PORT_VIEWS)/%,$(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)))
+	@$$(call content_stamp,$(1) synthesis,$$@,$$(call SYNTH_INPUTS,$(1)))
+
+$(BUILD_$(1))/synth/1_2_yosys.v: $(BUILD_$(1))/synth/inputs.sha256
 	mkdir -p $(BUILD_$(1))/synth
 	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) NUM_CORES=$(THREADS) \
 	SYNTH_RESULTS=$(BUILD_$(1))/synth SYNTH_REPORTS=$(BUILD_$(1))/synth \
@@ -75,7 +89,9 @@ loden_lsw-synth: $(PORT_VIEWS)/lsw_port_slow.lib $(PORT_VIEWS)/lsw_port.lef
 
 # LAYOUT STAGES
 # The flow keeps a database after every step and remakes only what is older than its
-# inputs, so a stage runs again from the first step whose input changed.
+# inputs, so a stage runs again from the first step whose input changed. Its own
+# configuration and hook scripts are not among those inputs: after a change there, remove
+# the database of the first stage that reads it.
 define stage_rule
 $(1)-$(2): $(1)-synth
 	$(call orfs,$(1)) $(if $(filter final,$(2)),finish,$(2))
@@ -122,23 +138,17 @@ VIEW_NAME_FF := fast
 
 # The views are written again when the database is newer, or when the content of a file
 # that they are written from changes: the script, the views SDC and the level's constraint
-# files, the libraries, and at the top the partition's views. The stamp holds the SHA-256
-# sums of those files and is rewritten only when a sum changes, so a checkout that only
-# renews their dates writes nothing again.
+# files, the libraries, and at the top the partition's views (a content stamp).
 VIEW_INPUTS = $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/scripts/layer_rc.tcl \
 	$(ROOT)/constraints/$(1)_views.sdc $(sort $(wildcard $(ROOT)/constraints/$(1)/*.sdc)) \
 	$(CORNER_FILES_SS) $(CORNER_FILES_TT) $(CORNER_FILES_FF) $(filter-out $(PORT_VIEWS)/%,$(MACRO_LIBS_$(1))) \
 	$(if $(BLACKBOXES_$(1)),$(foreach corner,slow typ fast,$(PORT_VIEWS)/lsw_port_$(corner).lib))
-.PHONY: FORCE
-FORCE:
 
 define views_rule
 $(1)-views: $(BUILD_$(1))/views/$(1)_slow.lib
 
 $(BUILD_$(1))/views/inputs.sha256: FORCE $(if $(BLACKBOXES_$(1)),$(PORT_VIEWS)/lsw_port_slow.lib)
-	mkdir -p $$(@D)
-	@cd $(ROOT) && sha256sum $$(patsubst $(ROOT)/%,%,$$(call VIEW_INPUTS,$(1))) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) views: inputs changed"; fi
+	@$$(call content_stamp,$(1) views,$$@,$$(call VIEW_INPUTS,$(1)))
 
 $(BUILD_$(1))/views/$(1)_slow.lib $(BUILD_$(1))/views/$(1).lef: $(call results,$(1))/$(VIEW_STAGE).odb \
 		$(BUILD_$(1))/views/inputs.sha256

@@ -20,6 +20,9 @@ the views script, the views SDC and the level's constraint files, the
 libraries, and at the top the partition's three timing views. The last are kept
 as SHA-256 sums in ``views/inputs.sha256``, which is rewritten only when a sum
 changes, so a checkout that renews only the files' dates writes no view again.
+Synthesis, which drops every database after it, follows the content of the
+RTL, the level's constraints, the synthesis script and the macros' views in the
+same way (``synth/inputs.sha256``).
 The GDS, netlist and SPEF follow the final database by date. An old GDS stops
 the target instead, because the GDS rule starts again from synthesis.
 

@@ -165,11 +165,12 @@ Verification
 Hand-off and timing
 ~~~~~~~~~~~~~~~~~~~
 
-* The hand-off GDS, netlist and SPEF follow the final database by date, and
-  the flow's stages remake what is older than its inputs, so a checkout that
-  renews the sources' dates sets off the flow again. The timing views and LEF
-  alone follow their inputs' content (script, views SDC, constraint files,
-  libraries and, at the top, the partition's views).
+* Synthesis and the timing views and LEF follow their inputs' content, so a
+  checkout that renews only the files' dates builds nothing again. The flow's
+  stages after synthesis follow their own databases by date and not the
+  level's flow configuration or hook scripts: after a change there, make does
+  not notice it, and the stage is run again by removing its database. The
+  hand-off GDS, netlist and SPEF follow the final database by date.
 * The GDS files carry their write time, so their SHA-256 sums in the manifest
   change with every build and a rebuilt GDS can be told from the released one
   only by size and sum; its content beyond the dates has not been compared.
