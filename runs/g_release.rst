@@ -215,6 +215,23 @@ beside S15:
 
 It took 1,726 s and exited with status 0 (six of its 21 step lines shown).
 
+Once more in a fresh clone of ``51757f6``, the commit that makes synthesis
+follow its inputs' content, with an empty home folder:
+
+.. code-block:: text
+
+   PASS signoff-lsw_port (178 s)
+   PASS signoff-loden_lsw (331 s)
+   PASS formal-reframer (20 s)
+   PASS flow-lsw_port (159 s)
+   PASS pin-check (11 s)
+   PASS flat-timing (284 s)
+   21 passed, 0 failed
+
+It took 1,622 s and exited with status 0. Its flow gate steps gave the
+figures of P7 and T10 (partition setup +26.47 ps and hold +16.22 ps, top
++24.56 ps and +9.65 ps, 0 router DRC).
+
 Own checks
 ----------
 

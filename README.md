@@ -26,7 +26,9 @@ with every figure of S9 and S10, its own checks gave every figure in the table
 below, and the command ended with status 0 after 15,279 s. The
 commits after `a3154e0` change run records, documents and the formal proof of
 `make formal-reframer`, none of them an input of a layout or a sign-off check;
-`5f8d08b` makes the hand-off views follow their inputs' content. On layouts
+`5f8d08b` and `51757f6` make the hand-off views and synthesis follow their
+inputs' content instead of their dates, and CI at `51757f6` built both layouts
+again with the flow figures of P7 and T10. On layouts
 built again at `fd2f0a6`, with the same flow figures, the partition's whole
 run S15 and the top's release run S16 gave SIGNOFF PASS with every recorded
 figure held, and kept S16's report. Each figure
@@ -50,7 +52,7 @@ Signed off:
 
 Open at this commit:
 
-- Continuous integration last ran at `5f8d08b` (`bash .ci/run` in a fresh
+- Continuous integration last ran at `51757f6` (`bash .ci/run` in a fresh
   clone with an empty home folder, 21 of 21 steps); the commits after it change
   run records and documents only.
 - Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
@@ -91,7 +93,7 @@ Open at this commit:
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S9, S10 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P7 and T10 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass, 2 h 12 min at patience 9 | S10 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps | `bash .ci/run` at `a3154e0` and at `5f8d08b` |
+| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps | `bash .ci/run` at `a3154e0`, `5f8d08b` and `51757f6` |
 | release bars | SIGNOFF PASS | partition 29 checks, top 30 checks | S13; S11, repeated by S16 |
 
 ## Using the repository
