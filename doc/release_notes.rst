@@ -136,7 +136,17 @@ Verification
   by the frames that it holds back, and only a cycle-exact check of the pause
   would see the shift), 15
   (a descriptor write that the full queue cannot reach) and 22 (a receive core
-  held busy, which only keeps its root clock gate open).
+  held busy, which only keeps its root clock gate open). The top's control
+  draws leave 93 (in the reframer's slot write enables, at the line where a
+  put block sets a slot, in the command's words the value after the enable is
+  set held at 1), 100 (the term ``drops != 0`` of a reframer's busy held at 0,
+  so that the receive core's root clock gate can close while a count of
+  dropped frames is still registered), 105 (the term ``sent_count != 0`` of an
+  ingress's busy held at 1, which keeps that core's root clock gate open) and
+  107 (the data stage of the transmit CRC loaded in every cycle instead of
+  only with valid input; by reading, the state loop reads that stage only when
+  its valid flag, which still follows the input, is set). None of the four is
+  proved equivalent.
 * No bench checks that the root clock gates close: a check in the top's
   workload did, in the RTL simulator, but the sign-off command's mutant runs
   build the bench against a flattened netlist where the partitions' internal

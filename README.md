@@ -42,7 +42,8 @@ sum and the commit it was built at.
 Signed off:
 
 - `lsw_port`: S9, SIGNOFF PASS, 28 checks, repeated from a clean clone by S12
-  (28 checks, the lock check included).
+  (28 checks, the lock check included) and on a layout built again by S15
+  (29 checks, its record check holding 24 of 24 figures).
 - `loden_lsw`: S10, SIGNOFF PASS, 29 checks, the levels check reading S9,
   repeated from a clean clone by S14 (29 checks, the levels check reading S12).
 - Release bars: S11 (`loden_lsw`, 30 checks, on T10) and S13 (`lsw_port`, 29
@@ -56,8 +57,10 @@ Open at this commit:
   clone with an empty home folder, 21 of 21 steps); the commits after it change
   run records and documents only.
 - Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
-  and 96; top 4, 13, 15, 22; the partition's survivor 26 and its control
-  survivor 111 are proved equivalent by `make formal-reframer`)
+  and 96, where S12 and S15 proved 96 equivalent in the command and drew 111;
+  top 4, 13, 15, 22 and the controls 93, 100, 105, 107; the partition's
+  survivor 26 and its control survivor 111 are proved equivalent by
+  `make formal-reframer`)
   and the other known weaknesses in the release notes.
 - Global route overflows at both levels (1,992 tracks in the partition's final
   congestion report, 111 at the top), which detailed routing clears
