@@ -144,9 +144,14 @@ Verification
   dropped frames is still registered), 105 (the term ``sent_count != 0`` of an
   ingress's busy held at 1, which keeps that core's root clock gate open) and
   107 (the data stage of the transmit CRC loaded in every cycle instead of
-  only with valid input; by reading, the state loop reads that stage only when
-  its valid flag, which still follows the input, is set). None of the four is
-  proved equivalent.
+  only with valid input). ``make formal-crc`` proves 107 equivalent: the CRC
+  unit with that load equals the unit from reset, both starting from the same
+  register values, in ``out_valid`` in every cycle and in ``out_crc`` whenever
+  ``out_valid`` is set, which is the only time that the transmit framer loads
+  it (PDR, about 10 s); a control that loads the state loop in every cycle
+  fails on ``out_crc`` at step 9, as it must, and the proof given the
+  control's copy as the mutant fails too. 93, 100 and 105 are not proved
+  equivalent.
 * No bench checks that the root clock gates close: a check in the top's
   workload did, in the RTL simulator, but the sign-off command's mutant runs
   build the bench against a flattened netlist where the partitions' internal

@@ -55,3 +55,28 @@ formal-reframer:
 	    || { echo "formal-reframer: the control task $$task did not fail"; exit 1; }; \
 	done
 	@echo "formal-reframer: $(REFRAMER_PROOF_TASKS) proved equivalent, both controls failed as they must"
+
+# Control survivor 107 of the top's mutation draw loads the transmit CRC's data stage in
+# every cycle instead of only with valid input. The CRC unit with that load is proved equal
+# to the unit from reset, both copies starting from the same register values: out_valid in
+# every cycle and out_crc whenever out_valid is set, the only time that the transmit framer
+# loads it. The control loads the state loop in every cycle instead and must fail on an
+# output.
+CRC_PROOF_DIR := $(FORMAL_DIR)/crc_data_stage
+
+.PHONY: formal-crc
+formal-crc:
+	rm -rf $(CRC_PROOF_DIR)
+	mkdir -p $(CRC_PROOF_DIR)
+	cp $(ROOT)/tests/formal/crc_data_stage.sby $(ROOT)/tests/formal/crc_data_stage.sv $(ROOT)/rtl/lsw_crc32.v \
+	  $(CRC_PROOF_DIR)
+	python3 $(ROOT)/tests/formal/mutate_crc32.py $(ROOT)/rtl/lsw_crc32.v $(CRC_PROOF_DIR)/data_held.v --stage data
+	python3 $(ROOT)/tests/formal/mutate_crc32.py $(ROOT)/rtl/lsw_crc32.v $(CRC_PROOF_DIR)/state_held.v --stage state
+	cd $(CRC_PROOF_DIR) && sby -f -j 2 crc_data_stage.sby data_held control > run.log 2>&1; true
+	test -f $(CRC_PROOF_DIR)/crc_data_stage_data_held/PASS \
+	  || { echo "formal-crc: task data_held did not pass"; grep -h "summary\|DONE" $(CRC_PROOF_DIR)/run.log; exit 1; }
+	test -f $(CRC_PROOF_DIR)/crc_data_stage_control/FAIL \
+	  || { echo "formal-crc: the control task did not fail"; exit 1; }
+	grep -q "failed assertion crc_data_stage._witness_.* at crc_data_stage.sv:60\." $(CRC_PROOF_DIR)/run.log \
+	  || { echo "formal-crc: the control task did not fail on out_crc"; exit 1; }
+	@echo "formal-crc: data_held proved equivalent, the control failed on out_crc as it must"

@@ -60,7 +60,8 @@ Open at this commit:
   and 96, where S12 and S15 proved 96 equivalent in the command and drew 111;
   top 4, 13, 15, 22 and the controls 93, 100, 105, 107; the partition's
   survivor 26 and its control survivor 111 are proved equivalent by
-  `make formal-reframer`)
+  `make formal-reframer`, and the top's control survivor 107 by
+  `make formal-crc`)
   and the other known weaknesses in the release notes.
 - Global route overflows at both levels (1,992 tracks in the partition's final
   congestion report, 111 at the top), which detailed routing clears
@@ -119,6 +120,7 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make pictures` | placement by unit, global-route congestion and signal routing of each level, into `runs/` |
 | `make formal-fifo` | the row FIFOs' reset ordering, proved with each synchronizer resolving in two or three edges |
 | `make formal-reframer` | the partition's surviving mutants 26 and 111 proved equivalent at the reframer's outputs, each with a control that must fail |
+| `make formal-crc` | the top's control survivor 107 proved equivalent at the transmit CRC unit's outputs, with a control that must fail |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make eqcheck-LEVEL` | equivalence of the RTL and the level's synthesized netlist, and of that and the final netlist |
 | `make idle-power` | the idle power ratio over both levels' final netlists (outside CI) |
