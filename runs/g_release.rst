@@ -232,6 +232,32 @@ It took 1,622 s and exited with status 0. Its flow gate steps gave the
 figures of P7 and T10 (partition setup +26.47 ps and hold +16.22 ps, top
 +24.56 ps and +9.65 ps, 0 router DRC).
 
+And in a fresh clone of ``8ac726f``, which adds ``make formal-crc`` as a step:
+
+.. code-block:: text
+
+   PASS signoff-lsw_port (181 s)
+   PASS signoff-loden_lsw (330 s)
+   PASS formal-reframer (18 s)
+   PASS formal-crc (10 s)
+   PASS flow-lsw_port (149 s)
+   PASS pin-check (11 s)
+   PASS flat-timing (310 s)
+   22 passed, 0 failed
+
+It took 1,643 s and exited with status 0, with the same flow gate figures.
+
+Survivor proofs
+---------------
+
+``make formal-crc`` proves the top's control survivor 107 (S10, S11, S14 and
+S16) equivalent at the transmit CRC unit's outputs: ``data_held`` passed (PDR,
+10 s) and the control, which loads the state loop in every cycle, failed on
+``out_crc`` at step 9. Given the control's copy in place of the mutant, the
+proved task failed at step 1, on the invariant that holds the state loop equal.
+The proof needs the inductive invariant written out in the harness: without it
+PDR had not ended after 25 minutes, nor k-induction in yices after 15.
+
 Own checks
 ----------
 
