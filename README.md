@@ -24,8 +24,9 @@ ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
 with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF PASS
 with every figure of S9 and S10, its own checks gave every figure in the table
 below, and the command ended with status 0 after 15,279 s. The
-commits after `a3154e0` change run records, documents and the formal proof of
-`make formal-reframer`, none of them an input of a layout or a sign-off check;
+commits after `a3154e0` change run records, documents and the formal proofs of
+`make formal-reframer` and `make formal-crc`, none of them an input of a layout
+or a sign-off check;
 `5f8d08b` and `51757f6` make the hand-off views and synthesis follow their
 inputs' content instead of their dates, and CI at `51757f6` built both layouts
 again with the flow figures of P7 and T10. On layouts
