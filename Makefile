@@ -85,8 +85,6 @@ $(call results,$(1))/1_2_yosys.v: $(BUILD_$(1))/synth/1_2_yosys.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
-loden_lsw-synth: $(PORT_VIEWS)/lsw_port_slow.lib $(PORT_VIEWS)/lsw_port.lef
-
 # LAYOUT STAGES
 # The flow keeps a database after every step and remakes only what is older than its
 # inputs, so a stage runs again from the first step whose input changed. Its own

@@ -77,6 +77,6 @@ formal-crc:
 	  || { echo "formal-crc: task data_held did not pass"; grep -h "summary\|DONE" $(CRC_PROOF_DIR)/run.log; exit 1; }
 	test -f $(CRC_PROOF_DIR)/crc_data_stage_control/FAIL \
 	  || { echo "formal-crc: the control task did not fail"; exit 1; }
-	grep -q "failed assertion crc_data_stage._witness_.* at crc_data_stage.sv:60\." $(CRC_PROOF_DIR)/run.log \
+	grep -q "failed assertion crc_data_stage.crc_equal " $(CRC_PROOF_DIR)/run.log \
 	  || { echo "formal-crc: the control task did not fail on out_crc"; exit 1; }
 	@echo "formal-crc: data_held proved equivalent, the control failed on out_crc as it must"

@@ -28,36 +28,37 @@ module crc_data_stage (
     started <= 1'b1;
   end
 
+  // REGISTERS OF BOTH COPIES
+  // The data stage's registers, and every other register of the unit.
+  wire data_equal = gold.data_first == gate.data_first && gold.data_sum == gate.data_sum
+                    && gold.data_skip == gate.data_skip;
+  wire [4:0] fix_equal;
+  genvar stage;
+  generate
+    for (stage = 0; stage < 5; stage = stage + 1) begin : g_fix_equal
+      assign fix_equal[stage] = gold.g_fix[stage].value_q == gate.g_fix[stage].value_q
+                                && gold.g_fix[stage].skip_q == gate.g_fix[stage].skip_q
+                                && gold.g_fix[stage].valid_q == gate.g_fix[stage].valid_q;
+    end
+  endgenerate
+  wire rest_equal = gold.data_valid == gate.data_valid && gold.state_valid == gate.state_valid
+                    && gold.state == gate.state && gold.state_skip == gate.state_skip && &fix_equal;
+
   // Every register starts from the same unknown value in both copies, as the one register
   // of the design does: the mutation changes when the data stage loads, not what any
   // register holds at power-up, and the state loop loads even in reset.
   always @(*) begin
     if (!started) begin
       assume (reset);
-      assume (gold.data_valid == gate.data_valid && gold.state_valid == gate.state_valid);
-      assume (gold.data_first == gate.data_first);
-      assume (gold.data_sum == gate.data_sum);
-      assume (gold.data_skip == gate.data_skip);
-      assume (gold.state == gate.state);
-      assume (gold.state_skip == gate.state_skip);
-      assume (gold.g_fix[0].value_q == gate.g_fix[0].value_q && gold.g_fix[0].skip_q == gate.g_fix[0].skip_q
-              && gold.g_fix[0].valid_q == gate.g_fix[0].valid_q);
-      assume (gold.g_fix[1].value_q == gate.g_fix[1].value_q && gold.g_fix[1].skip_q == gate.g_fix[1].skip_q
-              && gold.g_fix[1].valid_q == gate.g_fix[1].valid_q);
-      assume (gold.g_fix[2].value_q == gate.g_fix[2].value_q && gold.g_fix[2].skip_q == gate.g_fix[2].skip_q
-              && gold.g_fix[2].valid_q == gate.g_fix[2].valid_q);
-      assume (gold.g_fix[3].value_q == gate.g_fix[3].value_q && gold.g_fix[3].skip_q == gate.g_fix[3].skip_q
-              && gold.g_fix[3].valid_q == gate.g_fix[3].valid_q);
-      assume (gold.g_fix[4].value_q == gate.g_fix[4].value_q && gold.g_fix[4].skip_q == gate.g_fix[4].skip_q
-              && gold.g_fix[4].valid_q == gate.g_fix[4].valid_q);
+      assume (data_equal && rest_equal);
     end
   end
 
   always @(posedge clk) begin
     if (started) begin
-      assert (gold_valid == gate_valid);
+      valid_equal: assert (gold_valid == gate_valid);
       if (gold_valid) begin
-        assert (gold_crc == gate_crc);
+        crc_equal: assert (gold_crc == gate_crc);
       end
     end
   end
@@ -67,21 +68,10 @@ module crc_data_stage (
   // these with the outputs. The control leaves them out, so that it fails on an output.
 `ifndef CONTROL
   always @(*) begin
-    assert (gold.data_valid == gate.data_valid && gold.state_valid == gate.state_valid);
+    assert (rest_equal);
     if (gold.data_valid) begin
-      assert (gold.data_first == gate.data_first && gold.data_sum == gate.data_sum && gold.data_skip == gate.data_skip);
+      assert (data_equal);
     end
-    assert (gold.state == gate.state && gold.state_skip == gate.state_skip);
-    assert (gold.g_fix[0].value_q == gate.g_fix[0].value_q && gold.g_fix[0].skip_q == gate.g_fix[0].skip_q
-            && gold.g_fix[0].valid_q == gate.g_fix[0].valid_q);
-    assert (gold.g_fix[1].value_q == gate.g_fix[1].value_q && gold.g_fix[1].skip_q == gate.g_fix[1].skip_q
-            && gold.g_fix[1].valid_q == gate.g_fix[1].valid_q);
-    assert (gold.g_fix[2].value_q == gate.g_fix[2].value_q && gold.g_fix[2].skip_q == gate.g_fix[2].skip_q
-            && gold.g_fix[2].valid_q == gate.g_fix[2].valid_q);
-    assert (gold.g_fix[3].value_q == gate.g_fix[3].value_q && gold.g_fix[3].skip_q == gate.g_fix[3].skip_q
-            && gold.g_fix[3].valid_q == gate.g_fix[3].valid_q);
-    assert (gold.g_fix[4].value_q == gate.g_fix[4].value_q && gold.g_fix[4].skip_q == gate.g_fix[4].skip_q
-            && gold.g_fix[4].valid_q == gate.g_fix[4].valid_q);
   end
 `endif
 endmodule

@@ -6,10 +6,14 @@ change the CRC."""
 import argparse
 import sys
 
+# Each stage's load, and the same load held at 1
 LOADS = {
-    "data": "    if (in_valid) begin\n      data_first <= in_first;\n",
-    "state": "    if (data_valid) begin\n      state      <= state_advanced ^ data_sum;\n",
+    "data": ("    if (in_valid) begin\n      data_first <= in_first;\n",
+             "    if (1'b1) begin\n      data_first <= in_first;\n"),
+    "state": ("    if (data_valid) begin\n      state      <= state_advanced ^ data_sum;\n",
+              "    if (1'b1) begin\n      state      <= state_advanced ^ data_sum;\n"),
 }
+HEADER = "module lsw_crc32 #("
 
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
@@ -19,14 +23,11 @@ args = parser.parse_args()
 
 with open(args.source) as handle:
     text = handle.read()
-load = LOADS[args.stage]
+load, held = LOADS[args.stage]
 if text.count(load) != 1:
     sys.exit(f"mutate_crc32: the {args.stage} stage's load is not found once in {args.source}")
-if text.count("module lsw_crc32 #(") != 1:
+if text.count(HEADER) != 1:
     sys.exit(f"mutate_crc32: the module header is not found once in {args.source}")
-condition = load.split("\n")[0]
-held = condition.replace("if (in_valid)", "if (1'b1)").replace("if (data_valid)", "if (1'b1)")
-text = text.replace(load, held + load[len(condition):])
-text = text.replace("module lsw_crc32 #(", "module lsw_crc32_mutant #(")
+text = text.replace(load, held).replace(HEADER, "module lsw_crc32_mutant #(")
 with open(args.output, "w") as handle:
     handle.write(text)

@@ -24,12 +24,11 @@ ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
 with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF PASS
 with every figure of S9 and S10, its own checks gave every figure in the table
 below, and the command ended with status 0 after 15,279 s. The
-commits after `a3154e0` change run records, documents and the formal proofs of
-`make formal-reframer` and `make formal-crc`, none of them an input of a layout
-or a sign-off check;
-`5f8d08b` and `51757f6` make the hand-off views and synthesis follow their
-inputs' content instead of their dates, and CI at `51757f6` built both layouts
-again with the flow figures of P7 and T10. On layouts
+commits after `a3154e0` change run records, documents, the formal proofs of
+`make formal-reframer` and `make formal-crc`, and when make runs synthesis and
+the views again (on their inputs' content instead of their dates, `5f8d08b`
+and `51757f6`); none changes a layout's or a sign-off check's inputs, and CI at
+`51757f6` built both layouts again with the flow figures of P7 and T10. On layouts
 built again at `fd2f0a6`, with the same flow figures, the partition's whole
 run S15 and the top's release run S16 gave SIGNOFF PASS with every recorded
 figure held, and kept S16's report. Each figure
