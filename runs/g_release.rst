@@ -246,6 +246,9 @@ And in a fresh clone of ``8ac726f``, which adds ``make formal-crc`` as a step:
    22 passed, 0 failed
 
 It took 1,643 s and exited with status 0, with the same flow gate figures.
+At ``1e27989``, after the proof's harness and make target were tidied, it
+passed 22 of 22 again in 1,639 s (``formal-crc`` 11 s), with the same flow gate
+figures.
 
 Survivor proofs
 ---------------

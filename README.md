@@ -53,9 +53,9 @@ Signed off:
 
 Open at this commit:
 
-- Continuous integration last ran at `8ac726f` (`bash .ci/run` in a fresh
+- Continuous integration last ran at `1e27989` (`bash .ci/run` in a fresh
   clone with an empty home folder, 22 of 22 steps, `make formal-crc` among
-  them); the commits after it change run records and documents only.
+  them, 1,639 s); the commits after it change run records and documents only.
 - Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
   and 96, where S12 and S15 proved 96 equivalent in the command and drew 111;
   top 4, 13, 15, 22 and the controls 93, 100, 105, 107; the partition's
@@ -97,7 +97,7 @@ Open at this commit:
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S9, S10 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P7 and T10 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass, 2 h 12 min at patience 9 | S10 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps; 22 of 22 with `make formal-crc` | `bash .ci/run` at `a3154e0`, `5f8d08b` and `51757f6`; at `8ac726f` |
+| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps; 22 of 22 with `make formal-crc` | `bash .ci/run` at `a3154e0`, `5f8d08b` and `51757f6`; at `8ac726f` and `1e27989` |
 | release bars | SIGNOFF PASS | partition 29 checks, top 30 checks | S13; S11, repeated by S16 |
 
 ## Using the repository
