@@ -96,12 +96,14 @@ Design
 * The row FIFOs hold their rows in flops without clock gates of their own, so
   each row bit holds through a multiplexer (about 4,200 hold multiplexers in
   each FIFO).
-* The partition's global route overflows (1,992 tracks in the router's final
-  congestion report of P7) in the receive
+* The partition's global route overflows (1,992 tracks in P7's main route,
+  1,722 into detailed routing) in the receive
   half, where the reframer's slot multiplexers gather three lanes each; only
   detailed routing clears it. A narrower fix needs the reframer's window order
   changed in the RTL. The top's global route overflows at the spine's crossbar
-  (111 tracks on T10).
+  (111 tracks in T10's main route, 429 into detailed routing). Both figures
+  count against the capacity less the 25% held back for detailed routing; every
+  overflowing gcell edge still has free tracks (``make congestion``).
 * The scan chains are unbalanced: the partition's lane chain holds 9,719 flops
   against 2,960 in each core chain, so its shift time is set by one chain. The
   two stages of each reset synchronizer have no scan.

@@ -32,3 +32,30 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
 
 .PHONY: pictures
 pictures: $(addsuffix -pictures,$(LEVELS))
+
+# CONGESTION SUMMARY
+# The overflow that each global route of the route stage left, the five windows of each
+# congestion report with the most of it, and the final layout's cell density in the same
+# windows (tools/congestion_summary.py). The partition is read in 20 x 10 um windows, the
+# top in 50 x 50 um. The top's cell sizes include the partition's abstract.
+CONGESTION_WINDOW_lsw_port := 20 10
+CONGESTION_WINDOW_loden_lsw := 50 50
+CONGESTION_LEF_DIRS_lsw_port := $(PLATFORM_DIR)/lef
+CONGESTION_LEF_DIRS_loden_lsw := $(PLATFORM_DIR)/lef $(PORT_VIEWS)
+
+define congestion_rule
+.PHONY: $(1)-congestion
+$(1)-congestion: $(BUILD_$(1))/final/6_final.def
+	python3 $(TOOLS_DIR)/congestion_summary.py \
+	  --log $(BUILD_$(1))/logs/asap7/$(1)/base/5_1_grt.log \
+	  --report main=$(BUILD_$(1))/reports/asap7/$(1)/base/congestion.rpt \
+	  --report after_repair_design=$(BUILD_$(1))/reports/asap7/$(1)/base/congestion_post_repair_design.rpt \
+	  --report last=$(BUILD_$(1))/reports/asap7/$(1)/base/congestion_post_recover_power.rpt \
+	  --def $$< $(CONGESTION_LEF_DIRS_$(1):%=--lef-dir %) --window $(CONGESTION_WINDOW_$(1)) --top 5 \
+	  > $(BUILD_$(1))/congestion_summary.txt
+	cat $(BUILD_$(1))/congestion_summary.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call congestion_rule,$(level))))
+
+.PHONY: congestion
+congestion: $(addsuffix -congestion,$(LEVELS))

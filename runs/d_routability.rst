@@ -66,3 +66,62 @@ routing clears it with 0 violations, so an ECO that adds cells in those bands
 may need the overflow to be cleared around it again. A narrower fix needs the
 reframer's window order changed in the RTL (for example slots taking adjacent
 lanes), which we did not do after the freeze.
+
+Global route entering detailed routing (P7 and T10)
+---------------------------------------------------
+
+``make congestion`` (``tools/congestion_summary.py``) reads each level's route-stage log,
+the router's congestion reports and the final DEF. On the layouts of P7 and T10 (built again
+at ``fd2f0a6`` with the same flow figures) it gives, for each global route of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - ``lsw_port`` (tracks over the adjusted capacity)
+     - ``loden_lsw``
+   * - main route (the figure given so far)
+     - 1,992 on 1,973 gcell edges
+     - 111 on 111
+   * - after ``repair_design`` (42 buffers in the partition, 18,660 at the top)
+     - 2,054
+     - 4,726
+   * - after ``repair_timing``
+     - 2,055
+     - 4,217
+   * - last, into detailed routing
+     - 1,722 on 1,707 edges
+     - 429 on 425
+
+The capacity that these figures count against is the layers' tracks less the 25% that the
+platform's global-route settings hold back on every routing layer for detailed routing. After
+each of these routes the router reports that every overflowing gcell edge still has free
+tracks, and the main route's last pass left no gcell edge short of tracks: the overflow is
+a use of that reserve, not a demand beyond the tracks, which is why detailed routing ends with
+0 violations at both levels.
+
+Two further readings of the partition:
+
+* The router is not stopped short. The main route ends on its own after 23 of its 30
+  congestion passes. Given 100 passes (``make lsw_port-route`` on a copy of P7's build with
+  ``GLOBAL_ROUTE_ARGS="-congestion_iterations 100 -congestion_report_iter_step 10 -verbose"``),
+  it ended after the same 23 passes with the same 1,992 tracks and the same 1,722 into
+  detailed routing.
+* The bands are not denser in cells than the rest. In the final layout the cell density
+  (taps counted, fill left out) of the 66 whole 20 x 10 um windows outside the register-file
+  columns runs from 68% to 85%, median 80%; the five windows with the most overflow (x 0 to
+  40 um, y 110 to 120 um and 150 to 170 um, 67% of the overflow into detailed routing) hold
+  79% to 82%. A placement density screen over the bands would move their cells into windows
+  just as full; the demand comes from the nets' shape (three lanes into each slot
+  multiplexer), as found above.
+
+At the top, 97% of the overflow into detailed routing lies in the spine's middle, x 150 to
+200 um and y 350 to 450 um, where the crossbar gathers the eight ports' words (cell density
+54% and 57% in those two 50 x 50 um windows); it is 82% horizontal. The main route leaves 111
+tracks there; ``repair_design``'s 18,660 buffers (for long wires and for the slew into the
+partitions' pins) raise it to 4,726, 97% in the same two windows, and the incremental routes
+that follow bring it back to 429.
+
+So neither level reaches a global route without overflow against the adjusted capacity, for
+the reasons above, and both stay within the layers' tracks. Lowering the reserve would give
+a zero figure without changing a wire, and is not done.

@@ -25,7 +25,8 @@ with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF P
 with every figure of S9 and S10, its own checks gave every figure in the table
 below, and the command ended with status 0 after 15,279 s. The
 commits after `a3154e0` change run records, documents, the formal proofs of
-`make formal-reframer` and `make formal-crc`, and when make runs synthesis and
+`make formal-reframer` and `make formal-crc`, the global-route report of
+`make congestion`, and when make runs synthesis and
 the views again (on their inputs' content instead of their dates, `5f8d08b`
 and `51757f6`); none changes a layout's or a sign-off check's inputs, and CI at
 `51757f6` built both layouts again with the flow figures of P7 and T10. On layouts
@@ -63,8 +64,11 @@ Open at this commit:
   `make formal-reframer`, and the top's control survivor 107 by
   `make formal-crc`)
   and the other known weaknesses in the release notes.
-- Global route overflows at both levels (1,992 tracks in the partition's final
-  congestion report, 111 at the top), which detailed routing clears
+- Global route overflows at both levels against the capacity less the 25% that
+  the platform's settings hold back for detailed routing: 1,992 tracks in the
+  partition's main route and 1,722 into detailed routing, 111 and 429 at the top
+  (`make congestion` on P7 and T10). Every overflowing gcell edge still has
+  free tracks, and detailed routing ends with 0 violations
   (`runs/d_routability.rst`).
 
 ## Targets and results
@@ -118,6 +122,7 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make pin-table`, `make pin-check` | the partition's pin table in the integration notes, and the pins of the mirrored pairs and lane ports held level at the top |
 | `make unit-cells` | each level's synthesized cells by unit, into the plan |
 | `make pictures` | placement by unit, global-route congestion and signal routing of each level, into `runs/` |
+| `make congestion` | each level's global-route overflow after every route of the route stage, where it lies, and the cell density there |
 | `make formal-fifo` | the row FIFOs' reset ordering, proved with each synchronizer resolving in two or three edges |
 | `make formal-reframer` | the partition's surviving mutants 26 and 111 proved equivalent at the reframer's outputs, each with a control that must fail |
 | `make formal-crc` | the top's control survivor 107 proved equivalent at the transmit CRC unit's outputs, with a control that must fail |
