@@ -438,3 +438,14 @@ One such step followed (commit ``b46374a``), with these reasons:
   second drop count for one partly received frame (the reframer cut a whole
   frame and reopened another while the link was down). Both are fixed at those
   units.
+
+A second step followed after release 1.0, with this reason:
+
+* A directed partition run found a frame cut by a loss of lock that was not
+  counted by ``evt_rx_drop``, as the interface specification requires. After a
+  frame cut by a loss of link, the reframer discards until it sees the link
+  return, on a register of the gated core clock. When the link returned with
+  the port idle, the root gate stayed closed and the discard ended only when the
+  next frame's rows opened it, so a frame cut soon after its start was dropped
+  without a count. The reframer now reports itself busy while ``link_up`` and
+  its registered copy differ, so the gate opens as the link changes.
