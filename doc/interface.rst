@@ -289,7 +289,8 @@ Block lock, bonding and idles
   while its ``phy_rx_ready`` is high. Once locked, the blocks are judged in fixed
   windows of 64 counted from lock, and 16 invalid headers in one window lose the
   lock. Lock and its counters are cleared while ``phy_rx_ready`` is low, and no
-  slip is given then. While a lane is not locked, an invalid header makes
+  slip is given then. The block at ``phy_rx_data`` in the cycle in which
+  ``phy_rx_ready`` falls is still received, and the lock clears in the next cycle. While a lane is not locked, an invalid header makes
   ``phy_rx_slip`` high for one lane clock cycle, two cycles after the block was
   at ``phy_rx_data``, and the next 16 headers are judged neither way. The
   gearbox shifts its block boundary by one bit for each slip pulse.
