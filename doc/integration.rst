@@ -256,7 +256,7 @@ possible. Any offset would be at least one track and would put a jog into the
 lane wire. The ``laneN_clk`` and ``laneN_rst_n`` ports enter at the bottom edge,
 so for them the check confirms only that they reach port N.
 
-On P7 and T10 the check passes. The 575 spine pins are level in all four pairs,
+On P8 and T11 the check passes. The 575 spine pins are level in all four pairs,
 and all 8,576 lane ports are level with their pins. Note that every lane port
 passes through an input or output buffer in the 14 um between the die edge and
 its partition, so level pins alone do not make a straight wire.
@@ -273,10 +273,10 @@ Clocks and resets
   delay to a partition's clock pin and 270 ps inside the partition, against the
   limit of 650 ps over both levels. Each partition's views carry its own
   insertion delay, and the top's tree balances the spine's flops to the
-  partitions' flops. Over P7 and T10 at SS the 104,376 registers of both levels
-  see ``core_clk`` 556.7 to 591.4 ps after the top's port (mean 573.1 ps, skew
-  34.7 ps; at FF 353.5 to 385.8 ps, skew 32.3 ps), by ``make flat-timing`` in
-  ``make signoff`` of commit ``f94fc51``, the mean of early and late arrival.
+  partitions' flops. Over P8 and T11 at SS the 104,376 registers of both levels
+  see ``core_clk`` 565.7 to 613.9 ps after the top's port (mean 577.0 ps, skew
+  48.2 ps; at FF 350.9 to 394.4 ps, skew 43.5 ps), by ``make flat-timing`` on
+  the layouts of commit ``8b85bb2``, the mean of early and late arrival.
   The partition alone, from its own pin,
   gave 261 to 341 ps of late arrival at SS in P4 (mean 309 ps, register files
   included), up to 71 ps over the plan's 270 ps, and the sum over both levels
@@ -308,8 +308,10 @@ These SDCs are handed off with the views.
 ``scripts/flat_gate.py`` fails on negative slack in any mode and corner, on a
 ``core_clk`` insertion delay above 650 ps or a skew above 120 ps over the
 registers of both levels, and on a report that lacks a figure. The figures below
-are from ``make flat-timing`` in ``make signoff`` of commit ``f94fc51`` on P7
-and T10.
+are from ``make flat-timing`` on P8 and T11, the layouts of commit ``8b85bb2``.
+On P7 and T10 (release 1.0) the same run gave +24.56 ps of setup at SS and
++9.65 ps of hold at FF, and across the partition pins at least +66.22 ps and
++29.41 ps.
 
 .. list-table::
    :header-rows: 1
@@ -320,23 +322,23 @@ and T10.
      - ``core_clk`` insertion (mean)
      - skew over 104,376 registers
    * - func, SS
-     - +24.56 ps
-     - +38.31 ps
-     - 556.73 to 591.38 ps (573.09)
-     - 34.65 ps
+     - +16.72 ps
+     - +21.39 ps
+     - 565.65 to 613.87 ps (576.99)
+     - 48.22 ps
    * - func, FF
-     - +169.28 ps
-     - +9.65 ps
-     - 353.48 to 385.77 ps (369.27)
-     - 32.29 ps
+     - +172.11 ps
+     - +9.45 ps
+     - 350.89 to 394.35 ps (367.60)
+     - 43.45 ps
    * - shift, SS
-     - +57.14 ps
-     - +38.31 ps
+     - +47.73 ps
+     - +21.39 ps
      - as func
      - as func
    * - shift, FF
-     - +392.14 ps
-     - +9.65 ps
+     - +388.60 ps
+     - +9.45 ps
      - as func
      - as func
 
@@ -351,37 +353,37 @@ The worst paths that cross a partition pin:
      - path
    * - func, SS
      - setup
-     - +66.22 ps
-     - ``u_spine.g_output[0].u_out_station.egr_data[194]`` to
-       ``u_port0/u_egress.input_data[194]``
+     - +23.83 ps
+     - ``u_port0/u_rx_core.u_nfc_rx.nfc_pause`` to
+       ``u_spine.g_output[0].u_out_station.pause``
    * - func, SS
      - hold
-     - +91.16 ps
-     - ``u_port5/u_rx_core.u_ingress.ing_data[161]`` to
-       ``u_spine.g_input[5].u_in_station.word_data[161]``
+     - +103.86 ps
+     - ``u_port1/u_rx_core.u_ingress.ing_data[61]`` to
+       ``u_spine.g_input[1].u_in_station.word_data[61]``
    * - func, FF
      - setup
-     - +169.28 ps
-     - ``phy0_rx_data[357]`` to
-       ``u_port0/u_lane_side.g_lane[5].u_rx.sampled_block[27]``
+     - +172.11 ps
+     - ``phy4_rx_data[357]`` to
+       ``u_port4/u_lane_side.g_lane[5].u_rx.sampled_block[27]``
    * - func, FF
      - hold
-     - +29.41 ps
-     - ``u_port1/u_rx_core.u_ingress.ing_data[15]`` to
-       ``u_spine.g_input[1].u_in_station.word_data[15]``
+     - +44.00 ps
+     - ``u_port1/u_rx_core.u_ingress.ing_data[61]`` to
+       ``u_spine.g_input[1].u_in_station.word_data[61]``
    * - shift, SS and FF
      - setup
-     - +2,258.19 ps, +2,813.11 ps
+     - +2,402.15 ps, +2,898.91 ps
      - a lane's ``locked`` flop to the spine's status synchronizer
        (``u_spine.u_ahb_regs.status_meta``), bounded as a crossing
    * - shift, SS and FF
      - hold
-     - +91.16 ps, +29.41 ps
+     - +103.86 ps, +44.00 ps
      - as in func
 
-The worst setup and hold of all (+24.56 ps at SS and +9.65 ps at FF) lie inside
-the top, where the sign-off command finds them too; across the partition pins
-every path keeps at least 66 ps of setup and 29 ps of hold.
+The worst setup and hold of all (+16.72 ps at SS and +9.45 ps at FF) lie inside
+the top, where the sign-off command finds them too. Across the partition pins
+every path keeps at least 23 ps of setup and 44 ps of hold.
 
 Power
 -----
@@ -431,7 +433,7 @@ measures it over both levels' final netlists:
   dump, if more than 5% of the nets lack parasitics, or if a window or figure
   is missing.
 
-From ``make idle-power`` in ``make signoff`` of commit ``f94fc51``, on P7 and T10:
+From ``make idle-power`` on P8 and T11, the layouts of commit ``8b85bb2``:
 
 .. list-table::
    :header-rows: 1
@@ -441,21 +443,23 @@ From ``make idle-power`` in ``make signoff`` of commit ``f94fc51``, on P7 and T1
      - idle (mW)
      - idle share
    * - ``lsw_port``, alone
-     - 47.140
-     - 7.845
-     - 16.64%
+     - 47.222
+     - 7.767
+     - 16.45%
    * - ``loden_lsw``, own cells
-     - 49.418
-     - 5.400
-     - 10.93%
+     - 50.697
+     - 5.652
+     - 11.15%
    * - both levels, eight partitions
-     - 426.538
-     - 68.160
-     - 15.98% (limit 18%)
+     - 428.473
+     - 67.788
+     - 15.82% (limit 18%)
 
-The partition alone has the smaller margin, 1.36 points. In the idle window the
-core side of each partition is behind its root clock gate, which stays closed
-throughout in every port (the top's workload checks it), while 7,081 of each
+The partition alone has the smaller margin, 1.55 points. On P7 and T10
+(release 1.0) the ratio was 15.98%, the partition alone 16.64%. In the idle window the
+core side of each partition is behind its root clock gate, which should stay
+closed throughout (no bench checks it, since a bench sees only the ports, and
+this ratio is the only measure of it), while 7,081 of each
 port's 9,721 lane-clock flops run without a gate (``make gated-share``). The
 idle power has not been split by unit.
 
@@ -467,8 +471,8 @@ The partition has five scan chains: 0 to 3 on ``core_clk`` and 4 on
 port k in the order 0 to 3 and then through an eighth of the spine's core flops,
 chains 8 to 15 are the lane chains of ports 0 to 7, and chain 16 runs through
 the ``hclk`` flops. Shift runs at 10 ns on every clock with ``scan_mode`` and
-``scan_en`` high. The counts below are traced in the final netlists of runs P7
-(partition) and T10 (top).
+``scan_en`` high. The counts below are traced in the final netlists of runs P8
+(partition) and T11 (top), the same as in P7 and T10.
 
 .. list-table::
    :header-rows: 1

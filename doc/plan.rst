@@ -31,7 +31,7 @@ Levels
      - 8 (``u_port0`` to ``u_port7``)
      - lane receive and transmit, reframer, ingress FIFO, egress buffer,
        transmit framer
-     - 64,304 each
+     - 65,211 each
      - 135,000 each
      - 120.96 x 181.44 um (21,947 um2)
      - at most 22,100 um2
@@ -40,22 +40,23 @@ Levels
      - 1
      - the spine (stations, descriptor queues, arbiters, crossbar, registers)
        and the eight partitions as hardened blocks
-     - 33,686 of its own
+     - 33,719 of its own
      - 64,000 of its own
      - 349.92 x 793.8 um (277,767 um2)
      - at most 280,000 um2
 
 The synthesized cells are those of each level's own netlist, with the register
 files and, at the top, the partitions as macros. The sign-off size check leaves
-buffers and ties out, which gives 64,050 and 33,683 cells, and allows 1.5 times
-the planned cells. Both are the synthesis of the RTL after its step after the
-freeze ("RTL freeze" below), as in runs P7 and T10, whose outlines these are. The partition is
-sized for 62.3% starting utilization, and the top leaves channels of 9.98 um
+buffers and ties out, which gives 64,949 and 33,716 cells, and allows 1.5 times
+the planned cells. Both are the synthesis of the RTL after its second step after the
+freeze ("RTL freeze" below), as in runs P8 and T11, whose outlines these are. The partition was
+sized for 62.3% starting utilization (63.2% at P8), and the top leaves channels of 9.98 um
 between partitions.
 
 The statement of work estimated 34,000 cells for a partition and 32,000 for the
 spine. The partition synthesized to about twice its estimate (67,276 cells in
-all before the step after the freeze, 64,304 after it), and its planned size is
+all before the first step after the freeze, 64,304 after it and 65,211 after the
+second), and its planned size is
 twice the corrected size of about 67,300 cells that was set before that step.
 The spine came within 6% of its estimate (33,683 cells against 32,000) and
 keeps 64,000 planned cells.
@@ -82,7 +83,10 @@ another.
 
 .. include:: unit_cells_lsw_port.rst
 
-The estimate gave no split by unit. Five parts of the partition hold 56,264 of
+The estimate gave no split by unit. The figures in this list are from the
+synthesis of release 1.0 (run P7); the tables are generated from the current one
+(P8), where the receive row FIFO grew by 7% (9,666 cells) and no other unit of
+either level by more than 3%. Five parts of the partition hold 56,264 of
 its 64,050 cells, 1.65 times the whole estimate, while the ingress FIFO, the
 egress buffer, the synchronizers and the shared logic hold 7,786. The reasons
 are these:
@@ -118,7 +122,7 @@ are these:
 
 .. include:: unit_cells_loden_lsw.rst
 
-The spine counts 33,683 cells. The crossbar is its largest unit (12,664 cells),
+The spine counts 33,716 cells. The crossbar is its largest unit (12,690 cells),
 eight 8:1 multiplexers of 262-bit lanes with their output registers (2,096).
 
 Throughput

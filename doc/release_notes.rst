@@ -76,11 +76,32 @@ Open items
 
 * The weaknesses below.
 
+After release 1.0
+-----------------
+
+The commits after the release change the RTL in one step and the benches, so
+both levels were built and signed off again. These are not a release: the
+release bars have not been run on them, and ``VERSION`` and
+``doc/handoff_manifest.txt`` still describe release 1.0.
+
+* RTL (commit ``8b85bb2``, the plan's "RTL freeze"): the reframer reports itself
+  busy while ``link_up`` and its registered copy differ. With the root gate
+  closed at the link's return, a frame cut by a loss of lock soon after its start
+  was dropped without its ``evt_rx_drop`` count.
+* Benches: the partition's ``sleep`` run cuts 24 frame pairs by a loss of lock
+  (it fails on the RTL of the release), and its ``lane_reset`` run holds frames
+  unpopped over a lane reset and checks that no XOFF follows. The far-end lane
+  model can put idle blocks inside frames and NFC blocks into frame rows, which
+  the top's ``errors`` run uses on every port.
+* Layouts P8 and T11, whole sign-off runs S17 (``lsw_port``) and S18
+  (``loden_lsw``), each SIGNOFF PASS; the figures are in the README's targets
+  table and ``runs/h_after_release.rst``.
+
 Known weaknesses
 ----------------
 
 These were found by probes, bench runs, mutants or reasoning and are not mended
-in this release.
+at this commit.
 
 Design
 ~~~~~~
@@ -96,14 +117,15 @@ Design
 * The row FIFOs hold their rows in flops without clock gates of their own, so
   each row bit holds through a multiplexer (about 4,200 hold multiplexers in
   each FIFO).
-* The partition's global route overflows (1,992 tracks in P7's main route,
-  1,722 into detailed routing) in the receive
+* The partition's global route overflows (1,374 tracks in P8's main route,
+  1,150 into detailed routing; 1,992 and 1,722 on P7) in the receive
   half, where the reframer's slot multiplexers gather three lanes each; only
   detailed routing clears it. A narrower fix needs the reframer's window order
   changed in the RTL. The top's global route overflows at the spine's crossbar
-  (111 tracks in T10's main route, 429 into detailed routing). Both figures
-  count against the capacity less the 25% held back for detailed routing; every
-  overflowing gcell edge still has free tracks (``make congestion``).
+  (414 tracks in T11's main route, 1,399 into detailed routing; 111 and 429 on
+  T10). Both figures count against the capacity less the 25% held back for
+  detailed routing; every overflowing gcell edge still has free tracks after
+  each route (``make congestion``).
 * The scan chains are unbalanced: the partition's lane chain holds 9,719 flops
   against 2,960 in each core chain, so its shift time is set by one chain. The
   two stages of each reset synchronizer have no scan.
@@ -117,43 +139,37 @@ Design
 Verification
 ~~~~~~~~~~~~
 
-* Mutants that the partition's bench does not catch: numbers 14 (the root clock
-  gate's test enable held at 1), 18 (a register file written on the other
-  edge) and 25 (the receive FIFO's read level not forced to 0 in reset), and 94,
-  96 and 111 of the control draws (111, drawn in S12, holds
-  ``ring_last[tail]`` at 1 inside ``!ring_last[tail]`` in the reframer's
-  drained-word write enable; every word before a frame's last is full, so it
-  changes nothing, and ``make formal-reframer`` proves it equal to the
-  reframer at its word outputs from reset, with a control that holds the whole
-  term at 1 and must fail). Survivor 26 (bit 1 of ``close_first`` inverted in
-  the reframer's full-word branch) is equivalent: ``make formal-reframer`` proves
-  the reframer with that bit inverted, in each of the walk's three iterations,
-  equal to the reframer at its word outputs from reset. That branch never runs
-  in a window that a cut ends, so it stores the first of the window's two
-  closes, and a second close, where there is one, is written later in the walk.
-  At the top: 4 (a counter's clock
-  gate on the inverted clock), 13 (bit 2 of an NFC block's pause count
-  inverted where the pause is first raised, which raises it for one cycle on an
-  XON and starts a pause of count 4 one cycle late; the benches judge a pause
-  by the frames that it holds back, and only a cycle-exact check of the pause
-  would see the shift), 15
-  (a descriptor write that the full queue cannot reach) and 22 (a receive core
-  held busy, which only keeps its root clock gate open). The top's control
-  draws leave 93 (in the reframer's slot write enables, at the line where a
-  put block sets a slot, in the command's words the value after the enable is
-  set held at 1), 100 (the term ``drops != 0`` of a reframer's busy held at 0,
-  so that the receive core's root clock gate can close while a count of
-  dropped frames is still registered), 105 (the term ``sent_count != 0`` of an
-  ingress's busy held at 1, which keeps that core's root clock gate open) and
-  107 (the data stage of the transmit CRC loaded in every cycle instead of
-  only with valid input). ``make formal-crc`` proves 107 equivalent: the CRC
-  unit with that load equals the unit from reset, both starting from the same
-  register values, in ``out_valid`` in every cycle and in ``out_crc`` whenever
-  ``out_valid`` is set, which is the only time that the transmit framer loads
-  it (PDR, about 10 s); a control that loads the state loop in every cycle
-  fails on ``out_crc`` at step 9, as it must, and the proof given the
-  control's copy as the mutant fails too. 93, 100 and 105 are not proved
-  equivalent.
+* Mutants that the benches do not catch, in S17 and S18 (the answer to each,
+  and to the mutants that the new runs now catch, is in
+  ``runs/h_after_release.rst``). Partition: 14 (the root clock gate's test
+  enable held at 1; with the gate open the design now counts as it does with
+  the gate working), 18 (a register file written on the other edge, which no
+  zero-delay read can see), 26, and the controls 94 (a lost row at window index
+  0, which the specified clocks never produce except with a loss of alignment
+  that cuts the frame anyway) and 111. Survivor 26 (bit 1 of ``close_first``
+  inverted in the reframer's full-word branch) and control survivor 111
+  (``ring_last[tail]`` held at 1 inside ``!ring_last[tail]`` in the drained
+  word's write enable) are proved equal to the reframer at its word outputs
+  from reset by ``make formal-reframer``, each with a control that must fail.
+  Top: 4 (a DROPS counter's clock gate on the inverted clock, which moves the
+  count half a cycle; the specification gives no cycle for a register read), 13
+  (bit 2 of an NFC pause count inverted where the pause is raised, which moves
+  the internal pause by one core cycle, more finely than the lane crossing lets
+  the top's bench see; no exact check at the partition's pins is written), 15 (a
+  descriptor store written while nothing is pushed, into a slot that is always
+  empty), 22 (a receive core held busy, power only), and the controls 100 (the
+  term ``drops != 0`` of the reframer's busy, which the registered busy already
+  covers), 105 (an ingress held busy, power only) and 107 (the transmit CRC's
+  data stage loaded in every cycle, proved equal at the unit's outputs by
+  ``make formal-crc``). 4, 13, 15, 22, 100 and 105 are not proved equivalent.
+* The partition's bench does not use the far-end model's idle blocks inside
+  frames; only the top's ``errors`` run does.
+* After a lane reset the receive core can hold an XOFF request that a real mark
+  raised while the row FIFO's read side was in reset; no bench run shows it
+  reaching the far end.
+* The row-FIFO term of the XOFF marks (``row_level`` at ``ROW_MARK``) is not
+  reached at the specified clocks, since the receive row FIFO never held more
+  than one row in any partition run.
 * No bench checks that the root clock gates close: a check in the top's
   workload did, in the RTL simulator, but the sign-off command's mutant runs
   build the bench against a flattened netlist where the partitions' internal

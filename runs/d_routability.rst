@@ -92,13 +92,19 @@ at ``fd2f0a6`` with the same flow figures) it gives, for each global route of th
    * - last, into detailed routing
      - 1,722 on 1,707 edges
      - 429 on 425
+   * - P8 and T11 (after the reframer step): main route, after ``repair_design``, last
+     - 1,374, 1,299, 1,150
+     - 414, 2,163, 1,399
 
 The capacity that these figures count against is the layers' tracks less the 25% that the
 platform's global-route settings hold back on every routing layer for detailed routing. After
 each of these routes the router reports that every overflowing gcell edge still has free
-tracks, and the main route's last pass left no gcell edge short of tracks: the overflow is
-a use of that reserve, not a demand beyond the tracks, which is why detailed routing ends with
-0 violations at both levels.
+tracks, and on P7 and T10 the main route's last pass left no gcell edge short of tracks (on
+T11 it left 9, which the incremental routes after it cleared): the overflow is a use of that
+reserve, not a demand beyond the tracks, which is why detailed routing ends with 0 violations
+at both levels. P8 and T11 show the same places: 80% of the partition's overflow into
+detailed routing lies in five windows at x 0 to 40 um and y 100 to 120 um and 150 to 160
+um, and 97% of the top's in the spine's middle (x 100 to 200 um, y 350 to 450 um).
 
 Two further readings of the partition:
 

@@ -397,3 +397,47 @@ named in the last column.
      - as S10
      - as S10
      - ``g_release.rst``
+   * - P8
+     - ``lsw_port``
+     - final (routed), RTL step ``8b85bb2``
+     - +34.39
+     - 0
+     - +15.93
+     - 1,150 (global)
+     - 0
+     - 86,969
+     - n/a
+     - ``h_after_release.rst``
+   * - T11
+     - ``loden_lsw``
+     - final (routed), P8 views
+     - +16.72
+     - 0
+     - +9.45
+     - 1,399 (global)
+     - 0
+     - 100,821
+     - n/a
+     - ``h_after_release.rst``
+   * - S17
+     - ``lsw_port``
+     - whole sign-off of P8 with the new bench runs, PASS (28 checks)
+     - +40.5
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - 65,211 (synthesis)
+     - 14,635
+     - ``h_after_release.rst``
+   * - S18
+     - ``loden_lsw``
+     - whole sign-off of T11 with the new bench runs, levels reading S17, PASS (29 checks)
+     - +21.2
+     - n/a
+     - +10.1
+     - n/a
+     - 0 (drc)
+     - 33,719 (synthesis)
+     - 9,971
+     - ``h_after_release.rst``

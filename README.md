@@ -9,26 +9,40 @@ order. The block is built as eight hardened port partitions (`lsw_port`) in four
 mirrored pairs around a spine, under the top `loden_lsw`, with 64 register-file
 macros.
 
-![Top placement by unit, run T10](runs/loden_lsw_place.png)
+![Top placement by unit, run T11](runs/loden_lsw_place.png)
 
-The RTL was frozen at commit `7210e4f`; one step changed it since, for reasons
-from sign-off and the new reset runs (commit `b46374a`, `doc/plan.rst`, "RTL
-freeze"). Both levels are signed off: the partition's whole run S9 on P7 and
-the top's whole run S10 on T10 each gave SIGNOFF PASS. Only SIGNOFF PASS from
-the sign-off command counts as signed off.
+The RTL was frozen at commit `7210e4f`; two steps changed it since, for reasons
+from sign-off and bench runs (commits `b46374a` and `8b85bb2`, `doc/plan.rst`,
+"RTL freeze"). Both levels are signed off at this commit: the partition's whole
+run S17 on P8 and the top's whole run S18 on T11 each gave SIGNOFF PASS. Only
+SIGNOFF PASS from the sign-off command counts as signed off. The targets table
+gives the figures of these runs and layouts, which come from commit `8b85bb2`
+and the bench commits after it (`3d2853a`, `78b3983`).
+
+## Since release 1.0
+
+After the release, every surviving mutant of S15 and S16 was answered
+(`runs/h_after_release.rst`). The partition's bench now catches 25 in its
+`lane_reset` run, and the top's `errors` run catches control mutant 93, with a
+far-end model that puts idle blocks inside frames. Working through the root
+clock gate found an RTL fault: a frame cut by a loss of lock soon after the link
+returned to an idle port was not counted. The reframer now keeps the gate open
+while the link changes (`8b85bb2`), and the partition's `sleep` run checks it.
+Both layouts were built again (P8, T11) and both levels signed off again (S17,
+S18). The release bars and a clean-clone `make signoff` have not been run at
+this commit; `VERSION` and `doc/handoff_manifest.txt` still describe release 1.0.
 
 ## Release 1.0
 
-The figures below come from commit `a3154e0`. At that commit `make -j3 signoff`
+Release 1.0 is commit `a3154e0`, with its records up to `1c438c1`. At that commit `make -j3 signoff`
 ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
 with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF PASS
-with every figure of S9 and S10, its own checks gave every figure in the table
-below, and the command ended with status 0 after 15,279 s. The
-commits after `a3154e0` change run records, documents, the formal proofs of
-`make formal-reframer` and `make formal-crc`, the global-route report of
-`make congestion`, and when make runs synthesis and
-the views again (on their inputs' content instead of their dates, `5f8d08b`
-and `51757f6`); none changes a layout's or a sign-off check's inputs, and CI at
+with every figure of S9 and S10, its own checks gave every figure of the release's
+targets table, and the command ended with status 0 after 15,279 s. The
+commits from `a3154e0` to `1c438c1` change run records, documents, the formal
+proofs of `make formal-reframer` and `make formal-crc`, and when make runs
+synthesis and the views again (on their inputs' content instead of their dates,
+`5f8d08b` and `51757f6`); none changes a layout's or a sign-off check's inputs, and CI at
 `51757f6` built both layouts again with the flow figures of P7 and T10. On layouts
 built again at `fd2f0a6`, with the same flow figures, the partition's whole
 run S15 and the top's release run S16 gave SIGNOFF PASS with every recorded
@@ -40,7 +54,7 @@ weaknesses and the open items, and `doc/handoff_manifest.txt` lists every
 hand-off view that `make handoff` built from P7 and T10, with its size, SHA-256
 sum and the commit it was built at.
 
-Signed off:
+Signed off at the release:
 
 - `lsw_port`: S9, SIGNOFF PASS, 28 checks, repeated from a clean clone by S12
   (28 checks, the lock check included) and on a layout built again by S15
@@ -54,20 +68,19 @@ Signed off:
 
 Open at this commit:
 
-- Continuous integration last ran at `1e27989` (`bash .ci/run` in a fresh
-  clone with an empty home folder, 22 of 22 steps, `make formal-crc` among
-  them, 1,639 s); the commits after it change run records and documents only.
-- Survivors of the mutant draws (partition 14, 18, 25, and the controls 94
-  and 96, where S12 and S15 proved 96 equivalent in the command and drew 111;
-  top 4, 13, 15, 22 and the controls 93, 100, 105, 107; the partition's
-  survivor 26 and its control survivor 111 are proved equivalent by
-  `make formal-reframer`, and the top's control survivor 107 by
-  `make formal-crc`)
-  and the other known weaknesses in the release notes.
+- Continuous integration has not been run on the layouts P8 and T11 yet; it last ran at `1e27989`.
+- The release bars and a clean-clone `make signoff` on P8 and T11, which have
+  not been run (the release's ran on P7 and T10).
+- Survivors of the mutant draws in S17 and S18, each answered in
+  `runs/h_after_release.rst`: partition 14, 18, 26 and the controls 94 and
+  111; top 4, 13, 15, 22 and the controls 100, 105 and 107. 26 and 111 are
+  proved equivalent by `make formal-reframer`, and 107 by `make formal-crc`;
+  the others are not proved. The other known weaknesses are in the release
+  notes.
 - Global route overflows at both levels against the capacity less the 25% that
-  the platform's settings hold back for detailed routing: 1,992 tracks in the
-  partition's main route and 1,722 into detailed routing, 111 and 429 at the top
-  (`make congestion` on P7 and T10). Every overflowing gcell edge still has
+  the platform's settings hold back for detailed routing: 1,374 tracks in the
+  partition's main route and 1,150 into detailed routing, 414 and 1,399 at the
+  top (`make congestion` on P8 and T11). Every overflowing gcell edge still has
   free tracks, and detailed routing ends with 0 violations
   (`runs/d_routability.rst`).
 
@@ -75,34 +88,34 @@ Open at this commit:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +34.6 ps, +15.7 ps | S9 |
-| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +28.4 ps, +9.3 ps | S10 |
-| setup and hold in the flow, SS and FF | >= 0 | partition +26.47 ps, +16.22 ps; top +24.56 ps, +9.65 ps | P7, T10 (`make flow-gate`) |
-| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +24.56 ps, hold +9.65 ps; across partition pins at least +66.22 ps and +29.41 ps | `make flat-timing` on P7 and T10 |
-| core clock insertion delay over both levels | <= 650 ps | 556.7 to 591.4 ps at SS (mean 573.1) | `make flat-timing` on P7 and T10 |
-| core clock skew over both levels | <= 120 ps | 34.7 ps at SS, 32.3 ps at FF over 104,376 registers | `make flat-timing` on P7 and T10 |
-| router violations and drc | 0 | 0 at both levels | P7, T10, S9, S10 |
-| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S9 |
-| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S10 |
-| clock pin slew at TT | <= 60 ps | partition 35.5 ps, top 28.3 ps | S9, S10 |
-| idle standard-cell power | <= 18% of full load | 15.98% (partition alone 16.64%) | `make idle-power` on P7 and T10 |
-| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S9, S10 |
+| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +40.5 ps, +15.7 ps | S17 |
+| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +21.2 ps, +10.1 ps | S18 |
+| setup and hold in the flow, SS and FF | >= 0 | partition +34.39 ps, +15.93 ps; top +16.72 ps, +9.45 ps | P8, T11 (`make flow-gate`) |
+| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +16.72 ps, hold +9.45 ps; across partition pins at least +23.83 ps and +44.00 ps | `make flat-timing` on P8 and T11 |
+| core clock insertion delay over both levels | <= 650 ps | 565.7 to 613.9 ps at SS (mean 577.0) | `make flat-timing` on P8 and T11 |
+| core clock skew over both levels | <= 120 ps | 48.2 ps at SS, 43.5 ps at FF over 104,376 registers | `make flat-timing` on P8 and T11 |
+| router violations and drc | 0 | 0 at both levels | P8, T11, S17, S18 |
+| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S17 |
+| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S18 |
+| clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S17, S18 |
+| idle standard-cell power | <= 18% of full load | 15.82% (partition alone 16.45%) | `make idle-power` on P8 and T11 |
+| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S17, S18 |
 | ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` |
 | NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` |
 | credit check and grant | one cycle | 1 | `make latency-sim` |
 | core flops behind clock gates | >= 95% | 99.27% | `make gated-share` |
 | SLVT share of cells | <= 28% | 0% at both levels | `make vt-share` |
-| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2) | S9 (goal), `make check-floorplan` |
-| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S10 (goal) |
-| channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T10 |
-| scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P7 and T10 |
-| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.1%, 98.2% | S9, S10 |
-| mutants caught, all and control | 85%, 70% | partition 26 of 30, 18 of 20; top 26 of 30, 16 of 20 | S9, S10 |
-| gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S9, S10 |
-| equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P7 and T10 |
-| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass, 2 h 12 min at patience 9 | S10 (`runs/b_top_audit.rst`) |
+| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 63.2% starting utilization at P8 | S17 (goal), `make check-floorplan` |
+| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S18 (goal) |
+| channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T11 |
+| scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P8 and T11 |
+| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.1%, 98.2% | S17, S18 |
+| mutants caught, all and control | 85%, 70% | partition 27 of 30, 18 of 20; top 26 of 30, 17 of 20 | S17, S18 |
+| gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S17, S18 |
+| equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P8 and T11 |
+| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 5,398 s into the run | S18 (`runs/b_top_audit.rst`) |
 | continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps; 22 of 22 with `make formal-crc` | `bash .ci/run` at `a3154e0`, `5f8d08b` and `51757f6`; at `8ac726f` and `1e27989` |
-| release bars | SIGNOFF PASS | partition 29 checks, top 30 checks | S13; S11, repeated by S16 |
+| release bars | SIGNOFF PASS | partition 29 checks, top 30 checks, at release 1.0 on P7 and T10; not run on P8 and T11 | S13; S11, repeated by S16 |
 
 ## Using the repository
 
