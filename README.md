@@ -31,6 +31,9 @@ while the link changes (`8b85bb2`), and the partition's `sleep` run checks it.
 Both layouts were built again (P8, T11) and both levels signed off again (S17,
 S18). The release bars and a clean-clone `make signoff` have not been run at
 this commit; `VERSION` and `doc/handoff_manifest.txt` still describe release 1.0.
+Continuous integration (`bash .ci/run` in a fresh clone with an empty home
+folder) passed 22 of 22 steps at `7b89138` in 1,599 s and built both layouts
+again with the flow figures of P8 and T11; the commit after it records that.
 
 ## Release 1.0
 
@@ -68,7 +71,6 @@ Signed off at the release:
 
 Open at this commit:
 
-- Continuous integration has not been run on the layouts P8 and T11 yet; it last ran at `1e27989`.
 - The release bars and a clean-clone `make signoff` on P8 and T11, which have
   not been run (the release's ran on P7 and T10).
 - Survivors of the mutant draws in S17 and S18, each answered in
@@ -114,7 +116,7 @@ Open at this commit:
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S17, S18 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P8 and T11 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 5,398 s into the run | S18 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 21 of 21 steps; 22 of 22 with `make formal-crc` | `bash .ci/run` at `a3154e0`, `5f8d08b` and `51757f6`; at `8ac726f` and `1e27989` |
+| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 1,599 s, flow figures of P8 and T11 | `bash .ci/run` at `7b89138` (earlier at `a3154e0` to `1e27989`) |
 | release bars | SIGNOFF PASS | partition 29 checks, top 30 checks, at release 1.0 on P7 and T10; not run on P8 and T11 | S13; S11, repeated by S16 |
 
 ## Using the repository
