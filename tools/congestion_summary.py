@@ -5,7 +5,7 @@ final layout in the same windows, so that crowding by cells can be told from cro
 
     congestion_summary.py --log 5_1_grt.log --report main=congestion.rpt \
         --report last=congestion_post_recover_power.rpt --def 6_final.def \
-        --lef-dir $PLATFORM_DIR/lef --window 20 10
+        --window 20 10
 
 Every global route in the log must end with the router's overflow line, every record of a
 report must have its figures and box, and the DEF must place every cell whose master has a
@@ -13,7 +13,7 @@ size: anything else is an error (exit 1), never a zero.
 """
 import argparse
 import collections
-import glob
+import os
 import re
 import statistics
 import sys
@@ -25,7 +25,6 @@ def fail(message):
 
 ROUTE = re.compile(r"^global_route\b(.*)$")
 OVERFLOW = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; (.*)$")
-NO_OVERFLOW = re.compile(r"\[INFO GRT-9010\] (.*no overflow.*)$")
 SHORT = re.compile(r"\[INFO GRT-9038\] Overflow.*?: (\d+) tracks on (\d+) gcell edges, (\d+) edges short of tracks")
 ADJUST = re.compile(r"\[INFO LPN-0155\] Adjustments of layers: (.*)$")
 
@@ -56,9 +55,6 @@ def read_log(path):
             if match and current is not None and current["verdict"] is None:
                 current["verdict"] = (int(match.group(1)), int(match.group(2)), match.group(3))
                 continue
-            match = NO_OVERFLOW.search(line)
-            if match and current is not None and current["verdict"] is None:
-                current["verdict"] = (0, 0, match.group(1))
     if not routes:
         fail(f"{path}: no global route with a congestion report")
     for route in routes:
@@ -82,60 +78,42 @@ def read_report(path):
             for kind, _capacity, _usage, over, x0, y0, x1, y1 in records]
 
 
-def read_sizes(lef_dir):
-    sizes = {}
-    files = sorted(glob.glob(f"{lef_dir}/*.lef"))
-    if not files:
-        fail(f"no LEF in {lef_dir}")
-    for path in files:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                match = re.match(r"MACRO (\S+)", line)
-                if match:
-                    macro = match.group(1)
-                match = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
-                if match and macro:
-                    sizes[macro] = (float(match.group(1)), float(match.group(2)))
-    return sizes
+# The final DEF and the cell sizes are read with the floorplan check's own parser, which
+# fails on any statement that it does not know.
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import check_floorplan  # noqa: E402
 
 
-COMPONENT = re.compile(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
-
-
-def read_def(path, sizes):
+def read_def(path, port_lef):
     """Cells (masters without a block type) and blocks with their boxes, in microns."""
-    cells, blocks, die = [], [], None
-    dbu = None
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                dbu = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
-                die = (numbers[0], numbers[1], numbers[2], numbers[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                match = COMPONENT.match(line)
-                if not match:
-                    fail(f"{path}: an unplaced or unread component: {line.strip()[:80]}")
-                name, master, x, y, orient = match.groups()
-                if master not in sizes:
-                    fail(f"{path}: no size for master {master}")
-                width, height = sizes[master]
-                if orient in ("E", "W", "FE", "FW"):
-                    width, height = height, width
-                box = (int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height)
-                if master.startswith(("FILLER", "FILL", "DECAP")):
-                    continue
-                (blocks if height > 1.0 else cells).append((master, box))
-    if dbu is None or die is None:
-        fail(f"{path}: no units or die area")
-    return [v / dbu for v in die], cells, blocks
+    try:
+        design = check_floorplan.parse_def(path)
+        sizes = check_floorplan.read_sizes()
+    except check_floorplan.CheckError as error:
+        fail(str(error))
+    if port_lef:
+        with open(port_lef) as handle:
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read())
+        if not size:
+            fail(f"{port_lef}: no SIZE")
+        sizes["lsw_port"] = (float(size.group(1)), float(size.group(2)))
+    dbu = design["units"]
+    cells, blocks = [], []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if component["place"] is None:
+            fail(f"{path}: {name} is not placed")
+        if master not in sizes:
+            fail(f"{path}: no size for master {master}")
+        if master.startswith(("FILLER", "FILL", "DECAP")):
+            continue
+        x, y, orient, _status = component["place"]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+        (blocks if height > 1.0 else cells).append((master, box))
+    return [v / dbu for v in design["die"]], cells, blocks
 
 
 def main():
@@ -143,7 +121,7 @@ def main():
     parser.add_argument("--log", required=True, help="the route stage's global route log")
     parser.add_argument("--report", action="append", default=[], help="LABEL=FILE, a congestion report")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef-dir", action="append", required=True)
+    parser.add_argument("--port-lef", help="the partition's abstract, for the top")
     parser.add_argument("--window", type=float, nargs=2, default=(20.0, 10.0))
     parser.add_argument("--top", type=int, default=6, help="windows listed per report")
     args = parser.parse_args()
@@ -155,10 +133,7 @@ def main():
         short = "" if route["short"] is None else f", last pass: {route['short']} edges short of tracks"
         print(f"  {route['report']}: {tracks} tracks over the adjusted capacity on {edges} gcell edges; {rest.rstrip('.')}{short}")
 
-    sizes = {}
-    for lef_dir in args.lef_dir:
-        sizes.update(read_sizes(lef_dir))
-    die, cells, blocks = read_def(args.def_file, sizes)
+    die, cells, blocks = read_def(args.def_file, args.port_lef)
     width, height = args.window
     area = collections.Counter()
     covered = set()
