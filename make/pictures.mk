@@ -37,11 +37,10 @@ pictures: $(addsuffix -pictures,$(LEVELS))
 # The overflow that each global route of the route stage left, the five windows of each
 # congestion report with the most of it, and the final layout's cell density in the same
 # windows (tools/congestion_summary.py). The partition is read in 20 x 10 um windows, the
-# top in 50 x 50 um. The top's cell sizes include the partition's abstract.
+# top in 50 x 50 um, with the partition's size from its abstract.
 CONGESTION_WINDOW_lsw_port := 20 10
 CONGESTION_WINDOW_loden_lsw := 50 50
-CONGESTION_LEF_DIRS_lsw_port := $(PLATFORM_DIR)/lef
-CONGESTION_LEF_DIRS_loden_lsw := $(PLATFORM_DIR)/lef $(PORT_VIEWS)
+CONGESTION_PORT_LEF_loden_lsw := --port-lef $(PORT_VIEWS)/lsw_port.lef
 
 define congestion_rule
 .PHONY: $(1)-congestion
@@ -51,7 +50,7 @@ $(1)-congestion: $(BUILD_$(1))/final/6_final.def
 	  --report main=$(BUILD_$(1))/reports/asap7/$(1)/base/congestion.rpt \
 	  --report after_repair_design=$(BUILD_$(1))/reports/asap7/$(1)/base/congestion_post_repair_design.rpt \
 	  --report last=$(BUILD_$(1))/reports/asap7/$(1)/base/congestion_post_recover_power.rpt \
-	  --def $$< $(CONGESTION_LEF_DIRS_$(1):%=--lef-dir %) --window $(CONGESTION_WINDOW_$(1)) --top 5 \
+	  --def $$< $(CONGESTION_PORT_LEF_$(1)) --window $(CONGESTION_WINDOW_$(1)) --top 5 \
 	  > $(BUILD_$(1))/congestion_summary.txt
 	cat $(BUILD_$(1))/congestion_summary.txt
 endef
