@@ -139,29 +139,14 @@ Design
 Verification
 ~~~~~~~~~~~~
 
-* Mutants that the benches do not catch, in S17 and S18 (the answer to each,
-  and to the mutants that the new runs now catch, is in
-  ``runs/h_after_release.rst``). Partition: 14 (the root clock gate's test
-  enable held at 1; with the gate open the design now counts as it does with
-  the gate working), 18 (a register file written on the other edge, which no
-  zero-delay read can see), 26, and the controls 94 (a lost row at window index
-  0, which the specified clocks never produce except with a loss of alignment
-  that cuts the frame anyway) and 111. Survivor 26 (bit 1 of ``close_first``
-  inverted in the reframer's full-word branch) and control survivor 111
-  (``ring_last[tail]`` held at 1 inside ``!ring_last[tail]`` in the drained
-  word's write enable) are proved equal to the reframer at its word outputs
-  from reset by ``make formal-reframer``, each with a control that must fail.
-  Top: 4 (a DROPS counter's clock gate on the inverted clock, which moves the
-  count half a cycle; the specification gives no cycle for a register read), 13
-  (bit 2 of an NFC pause count inverted where the pause is raised, which moves
-  the internal pause by one core cycle, more finely than the lane crossing lets
-  the top's bench see; no exact check at the partition's pins is written), 15 (a
-  descriptor store written while nothing is pushed, into a slot that is always
-  empty), 22 (a receive core held busy, power only), and the controls 100 (the
-  term ``drops != 0`` of the reframer's busy, which the registered busy already
-  covers), 105 (an ingress held busy, power only) and 107 (the transmit CRC's
-  data stage loaded in every cycle, proved equal at the unit's outputs by
-  ``make formal-crc``). 4, 13, 15, 22, 100 and 105 are not proved equivalent.
+* Mutants that the benches do not catch in S17 and S18: partition 14, 18, 26
+  and the controls 94 and 111; top 4, 13, 15, 22 and the controls 100, 105 and
+  107. ``runs/h_after_release.rst`` gives the answer to each. 26 and 111 are
+  proved equal to the reframer at its word outputs by ``make formal-reframer``,
+  and 107 equal to the transmit CRC unit at its outputs by ``make formal-crc``,
+  each with a control that must fail. The others are not proved equivalent; of
+  these, 13 (an NFC pause moved by one core cycle) would need an exact check
+  at the partition's pins, which is not written.
 * The partition's bench does not use the far-end model's idle blocks inside
   frames; only the top's ``errors`` run does.
 * After a lane reset the receive core can hold an XOFF request that a real mark
