@@ -69,6 +69,11 @@ Mutants are drawn per instance, so the top's draw names one port.
        ``link_up`` and cuts the frame anyway, or on a full row FIFO, which the
        specified clocks never reach (the FIFO held at most one row in every
        run)
+   * - partition 26, control 111; top control 107
+     - as in S15 and S16
+     - proved equivalent at the unit's outputs by ``make formal-reframer``
+       (26, 111) and ``make formal-crc`` (107), each with a control that must
+       fail; both still pass on the fixed reframer
    * - top control 93
      - one reframer slot (entry 0, slot 2, port 5) written whenever its entry
        is touched
