@@ -33,7 +33,9 @@ S18). The release bars and a clean-clone `make signoff` have not been run at
 this commit; `VERSION` and `doc/handoff_manifest.txt` still describe release 1.0.
 Continuous integration (`bash .ci/run` in a fresh clone with an empty home
 folder) passed 22 of 22 steps at `7b89138` in 1,599 s and built both layouts
-again with the flow figures of P8 and T11; the commit after it records that.
+again with the flow figures of P8 and T11. The commits after it record that,
+change documents, and make the global-route summary (`make congestion`, not a
+CI step) read the DEF with the floorplan check's parser, with the same output.
 
 ## Release 1.0
 
