@@ -81,11 +81,12 @@ sums, and were not compared beyond that.
      - the partition's parasitics, read once for each instance in flat timing
      - one extraction for all three corners (below)
      - the supply nets
-   * - partition SDC, ``lsw_port/constraints/lsw_port_func.sdc`` and
-       ``lsw_port_shift.sdc``, with ``lsw_port/constraints/lsw_port/``
+   * - partition SDC, ``lsw_port/lsw_port_MODE_CORNER.sdc`` for the modes
+       ``func`` and ``shift`` and the corners ``slow``, ``typ`` and ``fast``
      - timing the partition alone, as sign-off does
-     - func and shift, every corner
-     - the mean-arrival procedures (below)
+     - one file a mode and corner, since the budgets' reference register
+       differs between corners (below)
+     - nothing that sign-off reads, in plain SDC
    * - top LEF, ``loden_lsw/loden_lsw.lef``
      - placing the switch in the chip
      - none
@@ -116,17 +117,17 @@ sums, and were not compared beyond that.
      - one extraction for both corners (below)
      - the nets inside the partitions, which the partition SPEF holds, and the
        supply nets
-   * - top SDC, ``loden_lsw/constraints/loden_lsw_func.sdc`` and
-       ``loden_lsw_shift.sdc``, with ``loden_lsw/constraints/loden_lsw/``
+   * - top SDC, ``loden_lsw/loden_lsw_MODE_CORNER.sdc`` for ``func`` and
+       ``shift`` at ``slow`` and ``fast``
      - timing the top with the partitions by their views, as sign-off does
-     - func and shift, every corner
-     - the mean-arrival procedures (below)
-   * - flat SDC, ``loden_lsw/constraints/loden_lsw_flat_func.sdc`` and
-       ``loden_lsw_flat_shift.sdc``, with ``flat/`` and ``lsw_port/`` beside
-       them
+     - one file a mode and corner
+     - nothing that sign-off reads, in plain SDC
+   * - flat SDC, ``loden_lsw/loden_lsw_flat_MODE_CORNER.sdc`` for ``func``
+       and ``shift`` at ``slow`` and ``fast``
      - timing both levels as one netlist, as ``make flat-timing`` does
-     - func and shift, every corner
-     - the mean-arrival procedures (below)
+     - one file a mode and corner
+     - the partitions' port budgets, since the paths across a partition pin
+       are timed whole
    * - bumps, ``loden_lsw/loden_lsw.bumps.toml``
      - feeding the top's grid in the drop analysis
      - none
@@ -146,17 +147,27 @@ layout scripts are likewise the kit's one set. Each corner's SPEF is therefore
 the same extraction, byte for byte (the manifest shows equal sums), and the
 corners differ only in their Liberty.
 
-Each mode's SDC is handed off as its entry file with the files that it sources,
-in the same folders as in the repository, and not as one inlined file. The flat
-SDC sources the partition's files once for every instance through a procedure,
-which an inlined copy cannot keep, and the copies stay byte for byte the files
-that sign-off and flat timing read. The entry file finds the others from its own
-path, so the ``constraints`` folder can be moved whole, and it must be sourced
-(as ``read_sdc`` does) rather than parsed. The port budgets take their reference
-from ``at_mean_arrival``, which the sign-off command's SDC procedures define and
-the manifest names. It picks the register nearest the mean clock arrival in the
-layout and corner loaded, so a tool without those procedures must give each
-budget its reference pin by hand.
+The SDCs are handed off in plain SDC, one file for each level, mode and
+corner, and need no other file. ``make handoff`` writes each from the level's
+constraints in ``constraints/`` with the final layout loaded at that corner
+alone (the hand-off netlist, SPEF and Liberty), and takes what the session
+holds with ``write_sdc``. Where the source constraints count a port budget from
+the mean clock arrival (``at_mean_arrival``), the file names the register that
+the layout gives as ``-reference_pin``: the rising-edge register whose clock
+arrives nearest the mean of its clock's registers. That register is a
+different one at each corner (in P8, ``u_tx_fifo.g_row[6].data[370]`` for
+``core_clk`` at SS), which is why each corner has a file of its own. Every
+exception carries its reason as ``-comment``, taken from the comment above it
+in the source constraints. The first lines of each file name the layout, the
+source file and the netlists that it was written for, and the file sets the
+units (ps and fF) and the propagated clocks of the routed layout.
+
+``make handoff-timing`` reads each file in OpenROAD's STA with only the
+hand-off netlist, views and SPEF and the kit's cell Liberty, at SS and FF, and
+sets its worst slacks against the sign-off runs (the flat SDC against
+``make flat-timing``). It fails when a session reads any other file, when the
+SDC sources a file or names a helper, on an unknown object, and on an
+unconstrained endpoint. The comparison is in the run record of release 1.1.
 
 Partition port budgets
 ----------------------

@@ -9,18 +9,61 @@ HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_CORNERS_lsw_port := slow typ fast
 HANDOFF_CORNERS_loden_lsw := slow fast
 
-# SDC entry files by mode, and the folders that they source from
-HANDOFF_SDC_lsw_port := lsw_port_func.sdc lsw_port_shift.sdc
-HANDOFF_SDC_loden_lsw := loden_lsw_func.sdc loden_lsw_shift.sdc loden_lsw_flat_func.sdc loden_lsw_flat_shift.sdc
-HANDOFF_SDC_FOLDERS_lsw_port := lsw_port
-HANDOFF_SDC_FOLDERS_loden_lsw := loden_lsw lsw_port flat
+# PLAIN CONSTRAINTS
+# Each level's SDC of each mode and corner, written out from its final layout with every
+# budget's reference register named, so that the hand-off reads without the sign-off
+# helper. HANDOFF_LAYOUT_* is the run record's name of the layout that these files come
+# from, and changes with a new layout. The helper's branch for the router's own sessions
+# ranks the registers differently, so the open STA writes these, as sign-off times them.
+HANDOFF_LAYOUT_lsw_port ?= P8
+HANDOFF_LAYOUT_loden_lsw ?= T11
+HANDOFF_STA ?= sta
+HANDOFF_STA_THREADS ?= 4
+HANDOFF_WORK ?= $(ROOT)/build/handoff-work
+HANDOFF_MODES := func shift
+HANDOFF_SS := slow
+HANDOFF_TT := typ
+HANDOFF_FF := fast
+CORNER_OF_slow := SS
+CORNER_OF_typ := TT
+CORNER_OF_fast := FF
+
+# The top's SDC times the partitions by their views. The flat SDC is not handed off: its
+# partition files are sourced under each instance by a procedure, which a plain file
+# cannot keep, and make flat-timing reads it in the project.
+HANDOFF_VARIANTS := lsw_port loden_lsw
+VARIANT_LEVEL_lsw_port := lsw_port
+VARIANT_LEVEL_loden_lsw := loden_lsw
+VARIANT_CORNERS_lsw_port := slow typ fast
+VARIANT_CORNERS_loden_lsw := slow fast
+VARIANT_NETLISTS_lsw_port = $(HANDOFF_DIR)/lsw_port/lsw_port.v
+VARIANT_NETLISTS_loden_lsw = $(HANDOFF_DIR)/loden_lsw/loden_lsw.v
+VARIANT_VIEWS_lsw_port =
+VARIANT_VIEWS_loden_lsw = $(HANDOFF_DIR)/lsw_port/lsw_port_$(1).lib
+VARIANT_SPEF = $(HANDOFF_DIR)/$(VARIANT_LEVEL_$(1))/$(VARIANT_LEVEL_$(1))_$(2).spef
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VARIANT_CORNERS_$(1)),$(1)_$(mode)_$(corner).sdc))
+HANDOFF_SDC_INPUTS := $(ROOT)/flow/scripts/handoff_sdc.tcl $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*/*.sdc)
+
+# $(1) variant, $(2) mode, $(3) corner (slow, typ, fast)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(VARIANT_LEVEL_$(1))/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_INPUTS) $(VARIANT_NETLISTS_$(1)) \
+		$(call VARIANT_SPEF,$(1),$(3)) $(call VARIANT_VIEWS_$(1),$(3))
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	HANDOFF_CORNER=$(CORNER_OF_$(3)) HANDOFF_MODE=$(2) DESIGN_NAME=$(VARIANT_LEVEL_$(1)) \
+	  LIB_FILES="$(CORNER_FILES_$(CORNER_OF_$(3))) $(MACRO_LIBS) $(call VARIANT_VIEWS_$(1),$(3))" \
+	  NETLISTS="$(VARIANT_NETLISTS_$(1))" SPEF=$(call VARIANT_SPEF,$(1),$(3)) \
+	  SOURCE_SDC=$(ROOT)/constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@ HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$(1)) \
+	  HANDOFF_NETLIST_SUM="$$$$(sha256sum $(VARIANT_NETLISTS_$(1)) | cut -c1-16 | tr '\n' ' ')" \
+	  $(HANDOFF_STA) -threads $(HANDOFF_STA_THREADS) -exit $(ROOT)/flow/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/$(1)_$(2)_$(3).log 2>&1 || (tail -5 $(HANDOFF_WORK)/$(1)_$(2)_$(3).log; rm -f $$@; exit 1)
+endef
+$(foreach variant,$(HANDOFF_VARIANTS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VARIANT_CORNERS_$(variant)),\
+	$(eval $(call handoff_sdc_rule,$(variant),$(mode),$(corner))))))
 
 # EXPECTED FILES
-handoff_constraints = $(HANDOFF_SDC_$(1)) \
-	$(patsubst $(ROOT)/constraints/%,%,$(sort $(foreach folder,$(HANDOFF_SDC_FOLDERS_$(1)),$(wildcard $(ROOT)/constraints/$(folder)/*.sdc))))
 handoff_files = $(1)/$(1).lef $(1)/$(1).gds $(1)/$(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS_$(1)),$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef) \
-	$(addprefix $(1)/constraints/,$(call handoff_constraints,$(1)))
+	$(addprefix $(1)/,$(foreach variant,$(HANDOFF_VARIANTS),$(if $(filter $(1),$(VARIANT_LEVEL_$(variant))),$(call HANDOFF_SDC_FILES,$(variant)))))
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level))) loden_lsw/loden_lsw.bumps.toml
 
 # COPIES
@@ -42,11 +85,6 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(call results,$(1))/6_final.v
 	cp $$< $$@
 
 $(foreach corner,$(HANDOFF_CORNERS_$(1)),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef): $(call results,$(1))/6_final.spef
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$(addprefix $(HANDOFF_DIR)/$(1)/constraints/,$(call handoff_constraints,$(1))): \
-		$(HANDOFF_DIR)/$(1)/constraints/%: $(ROOT)/constraints/%
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -77,3 +115,44 @@ handoff-manifest: handoff
 	@grep -qx 'tree    clean' $(HANDOFF_DIR)/MANIFEST.txt || \
 	  (echo "handoff-manifest: $(HANDOFF_DIR)/MANIFEST.txt was written from a tree with changes"; exit 1)
 	cp $(HANDOFF_DIR)/MANIFEST.txt $(ROOT)/doc/handoff_manifest.txt
+
+# HAND-OFF TIMING
+# Each plain SDC read with only the hand-off's netlist, views and SPEF and the kit's Liberty,
+# at the slow and the fast corner. Each must give the figures that the same session gives
+# with the project's own constraints, and its worst slacks are set against the sign-off
+# runs. With HANDOFF_PARASITICS=signoff the same
+# sessions read the sign-off runs' own extraction instead, which tells apart what the
+# parasitics give from what the SDC gives.
+HANDOFF_PARASITICS ?= handoff
+HANDOFF_TIMING_DIR ?= $(ROOT)/build/handoff-timing/$(HANDOFF_PARASITICS)
+HANDOFF_TIMING_CORNERS := slow fast
+SIGNOFF_SPEF = $(ROOT)/build/signoff/$(1)/parasitics/$(CORNER_OF_$(2)).spef
+TIMING_SPEF = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call SIGNOFF_SPEF,$(VARIANT_LEVEL_$(1)),$(2)),$(call VARIANT_SPEF,$(1),$(2)))
+
+# $(1) variant, $(2) mode, $(3) corner, $(4) report, $(5) SDC, $(6) set for the project's own
+# constraints, which the same session must read to the same figures
+define handoff_timing_rule
+$(4): $(5) $(ROOT)/flow/scripts/handoff_timing.tcl $(VARIANT_NETLISTS_$(1)) $(call VARIANT_SPEF,$(1),$(3))
+	mkdir -p $$(@D)
+	rm -f $$@
+	HANDOFF_CORNER=$(CORNER_OF_$(3)) HANDOFF_MODE=$(2) DESIGN_NAME=$(VARIANT_LEVEL_$(1)) \
+	  LIB_FILES="$(CORNER_FILES_$(CORNER_OF_$(3))) $(MACRO_LIBS) $(call VARIANT_VIEWS_$(1),$(3))" \
+	  NETLISTS="$(VARIANT_NETLISTS_$(1))" SPEF=$(call TIMING_SPEF,$(1),$(3)) \
+	  HANDOFF_SDC=$(strip $(5)) HANDOFF_REPORT=$$@ $(if $(6),SOURCE_CONSTRAINTS=1) \
+	  $(HANDOFF_STA) -threads $(HANDOFF_STA_THREADS) -exit $(ROOT)/flow/scripts/handoff_timing.tcl \
+	  > $$(@:.txt=.log) 2>&1 || (tail -5 $$(@:.txt=.log); exit 1)
+endef
+$(foreach variant,$(HANDOFF_VARIANTS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+	$(eval $(call handoff_timing_rule,$(variant),$(mode),$(corner),$(HANDOFF_TIMING_DIR)/$(variant)_$(mode)_$(corner).txt,\
+	  $(HANDOFF_DIR)/$(VARIANT_LEVEL_$(variant))/$(variant)_$(mode)_$(corner).sdc,)) \
+	$(eval $(call handoff_timing_rule,$(variant),$(mode),$(corner),$(HANDOFF_TIMING_DIR)/source/$(variant)_$(mode)_$(corner).txt,\
+	  $(ROOT)/constraints/$(variant)_$(mode).sdc,source)))))
+
+HANDOFF_TIMING_REPORTS := $(foreach variant,$(HANDOFF_VARIANTS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_TIMING_DIR)/$(variant)_$(mode)_$(corner).txt)))
+
+.PHONY: handoff-timing
+handoff-timing: $(HANDOFF_TIMING_REPORTS) $(addprefix $(HANDOFF_TIMING_DIR)/source/,$(notdir $(HANDOFF_TIMING_REPORTS)))
+	python3 $(ROOT)/scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR) --handoff $(HANDOFF_DIR) \
+	  --signoff $(ROOT)/build/signoff --kit $(PLATFORM_DIR) \
+	  $(if $(filter signoff,$(HANDOFF_PARASITICS)),--also $(ROOT)/build/signoff) $(HANDOFF_TIMING_REPORTS)
