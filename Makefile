@@ -322,6 +322,12 @@ release:
 	signoff run signoff/loden_lsw.toml -j $(SIGNOFF_THREADS_loden_lsw) --release --out build/release/loden_lsw || status=1; \
 	exit $$status
 
+# The five worst setup paths at SS and hold paths at FF of each level's release run.
+.PHONY: worst-paths
+worst-paths:
+	python3 $(ROOT)/scripts/worst_paths.py $(ROOT)/build/release/lsw_port
+	python3 $(ROOT)/scripts/worst_paths.py $(ROOT)/build/release/loden_lsw
+
 OWN_CHECKS := check-floorplan flow-gate flat-timing gated-share vt-share latency-sim reset-sim \
 	eqcheck-lsw_port eqcheck-loden_lsw scan-shift idle-power
 own-checks: $(OWN_CHECKS)
