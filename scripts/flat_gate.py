@@ -10,7 +10,8 @@ WORDS = ["design", "mode", "corner", "sdc"]
 COUNTS = ["partitions", "unannotated_drivers", "sdc_exceptions", "core_clk_registers"]
 TIMES = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
          "core_clk_latency_min_ps", "core_clk_latency_max_ps", "core_clk_latency_mean_ps",
-         "core_clk_skew_ps", "core_clk_path_skew_setup_ps", "core_clk_path_skew_hold_ps"]
+         "core_clk_skew_ps", "core_clk_path_skew_setup_ps", "core_clk_path_skew_hold_ps",
+         "core_clk_register_skew_setup_ps", "core_clk_register_skew_hold_ps"]
 SECTIONS = {
     "run": ["design", "mode", "corner"],
     "netlists and parasitics": ["partitions", "unannotated_drivers"],
@@ -20,7 +21,8 @@ SECTIONS = {
     "paths over partition pins": ["crossing_setup_path_1", "crossing_hold_path_1"],
     "core clock": ["core_clk_registers", "core_clk_latency_min_ps", "core_clk_latency_max_ps",
                    "core_clk_latency_mean_ps", "core_clk_skew_ps",
-                   "core_clk_path_skew_setup_ps", "core_clk_path_skew_hold_ps"],
+                   "core_clk_path_skew_setup_ps", "core_clk_path_skew_hold_ps",
+                   "core_clk_register_skew_setup_ps", "core_clk_register_skew_hold_ps"],
 }
 REQUIRED = [key for keys in SECTIONS.values() for key in keys]
 PATH_KEY = re.compile(r"((?:crossing_)?(?:setup|hold))_path_([1-9]\d*)")
@@ -226,7 +228,8 @@ def main():
               f"(TNS {report['hold_tns_ps']:g}), core_clk latency {report['core_clk_latency_min_ps']:g} "
               f"to {report['core_clk_latency_max_ps']:g} ps (mean {report['core_clk_latency_mean_ps']:g}), "
               f"skew {report['core_clk_skew_ps']:g} ps over {report['core_clk_registers']} registers, "
-              f"{report['core_clk_path_skew_setup_ps']:g} ps on timed paths")
+              f"{report['core_clk_path_skew_setup_ps']:g} ps on timed paths, at clock gate enables "
+              f"({report['core_clk_register_skew_setup_ps']:g} ps between registers)")
         for check in ("setup", "hold"):
             crossing = report["paths"][f"crossing_{check}"]
             if crossing:

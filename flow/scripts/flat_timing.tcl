@@ -225,6 +225,22 @@ foreach {key check} {core_clk_path_skew_setup_ps -setup core_clk_path_skew_hold_
   note "report_clock_skew $check: [string trim $text]"
 }
 
+# REGISTER PAIRS
+# The skew above is worst at the partitions' root clock gates, whose clock pins stand ahead
+# of the trees that they gate, so each enable check takes the whole gated insertion as
+# skew. With the gates' enable checks off, the same report gives the worst pair of
+# registers that a timed path joins. Nothing after this point reads slack.
+set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
+set_disable_timing -from CLK -to SE [get_lib_cells */ICG*]
+foreach {key check} {core_clk_register_skew_setup_ps -setup core_clk_register_skew_hold_ps -hold} {
+  with_output_to_variable text {report_clock_skew $check -clock $core_clock -digits 2}
+  if {![regexp {(-?[\d.]+)\s+(setup|hold) skew} $text -> skew]} {
+    error "no core_clk register skew in: $text"
+  }
+  add $key $skew
+  note "report_clock_skew $check, clock gate enables off: [string trim $text]"
+}
+
 # REPORT
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
