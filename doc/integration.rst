@@ -353,6 +353,42 @@ On P7 and T10 (release 1.0) the same run gave +24.56 ps of setup at SS and
      - as func
      - as func
 
+The skew limit of 120 ps applies to the spread of ``core_clk`` arrival over the
+registers of both levels, the figure above: each register's arrival midway
+between its early and late edge, as the tree delivers it. OpenSTA's
+``report_clock_skew -setup`` gives a larger figure on timed paths (272.25 ps at
+func SS), because it counts any pair that a timed check joins, with the late
+derated arrival at the source, the early one at the target, the uncertainty and
+the reconvergence credit. Its worst pair is not two registers: it ends at a
+partition's root clock gate (``u_port1/u_root_gate.u_cell/CLK`` at 325.20 ps
+against ``u_port1/u_egress.read_ready`` at 623.26 ps), whose clock pin stands
+ahead of the whole tree that it gates, so its enable check sees the gated
+insertion as skew. That check is timed as a path with its own slack, which the
+setup figures above include. With the gates' enable checks set aside, the same
+report gives the worst pair of registers on a timed path (``make flat-timing``
+on P8 and T11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - launch (late arrival)
+     - capture (early arrival)
+     - skew with uncertainty and credit
+   * - func, SS
+     - ``u_spine.g_output[3].u_out_station.egr_data[5]``, 651.54 ps
+     - ``u_port3/u_egress.input_data[5]``, 525.18 ps
+     - 124.88 ps
+   * - func, FF
+     - ``u_spine.g_output[6].u_out_station.egr_data[240]``, 421.50 ps
+     - ``u_port6/u_egress.input_data[240]``, 329.76 ps
+     - 98.22 ps
+
+Of the 124.88 ps at SS, about 59 ps are the 5% derates on the two arrivals and
+22 ps the setup uncertainty, less 23.48 ps of credit. In shift mode the report
+still ends at the root gates with their enable checks set aside, and is not
+separated further.
+
 The worst paths that cross a partition pin:
 
 .. list-table::
