@@ -1,6 +1,68 @@
 LODEN-LSW release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 releases the layouts P8 and T11, which the whole runs S17
+(``lsw_port``) and S18 (``loden_lsw``) signed off after release 1.0, with new
+hand-off SDCs. The RTL and the testbenches are frozen at this release: a change
+of function is made from here on as an ECO, with the RTL and bench changes as
+patches under ``eco/`` applied to a copy.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* RTL (commit ``8b85bb2``, the plan's "RTL freeze"): the reframer reports itself
+  busy while ``link_up`` and its registered copy differ. Working through the
+  surviving mutant 14 (the root clock gate held open) showed that a frame cut by
+  a loss of lock soon after the link returned to an idle port was dropped
+  without its ``evt_rx_drop`` count, because the discard ended only when the
+  gate next opened. The partition's ``sleep`` run now cuts 24 frame pairs, and
+  on the RTL of release 1.0 it fails in 6 of the 24 trials for each of 16 seeds.
+* Bench runs: the partition's ``lane_reset`` run holds frames unpopped over a
+  lane reset and checks that no XOFF follows (it catches mutant 25), and the
+  far-end lane model can put idle blocks inside frames and NFC blocks into frame
+  rows, which the top's ``errors`` run uses on every port (it catches control
+  mutant 93).
+* Every mutant that survived S15 and S16 was answered
+  (``runs/h_after_release.rst``). 26 and 111 are proved equal by
+  ``make formal-reframer`` and 107 by ``make formal-crc``.
+* Hand-off SDCs: ``make handoff`` writes each level's constraints in plain SDC,
+  one file a mode and corner, with each budget's reference register written
+  out and each exception's reason as ``-comment``, so the views need no file of
+  the sign-off command. ``make handoff-timing`` checks that each file, read
+  with only the hand-off views, gives the figures of the project's own
+  constraints (``runs/j_release_1_1.rst``). The flat SDC is no longer handed
+  off.
+* ``make flat-timing`` also reports the ``core_clk`` skew between registers on
+  timed paths, apart from the root clock gates' enable checks.
+* ``make congestion`` reports each global route of the route stage.
+
+Signed off
+~~~~~~~~~~
+
+* ``lsw_port``: S17, SIGNOFF PASS, 28 checks, on P8. Release bars S19, SIGNOFF
+  PASS, 29 checks, every recorded figure held.
+* ``loden_lsw``: S18, SIGNOFF PASS, 29 checks, its levels check reading S17.
+  Release bars S20 (``runs/j_release_1_1.rst``).
+
+The figures are in the README's targets table, each with its run.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* ``make -j3 signoff`` from a clean clone of the release commit has not been
+  run. At commit ``7ff1b22``, which differs from the release only in the hand-off
+  SDC writer, the worst-path and flat-timing reports and documents, it ended with status 0 after
+  7,454 s with every figure of S17, S18 and the own checks.
+* The hand-off SDCs' worst slacks in shift mode, and the top's output setup at
+  FF, differ from the sign-off runs' by more than the parasitics explain; the
+  differences are listed in ``runs/j_release_1_1.rst`` and not explained.
+* Global route overflow into the detailed-routing reserve at both levels, and
+  the unproved survivors, as in the README.
+* The weaknesses below.
+
 Release 1.0
 -----------
 
@@ -192,14 +254,21 @@ Hand-off and timing
 * The GDS files carry their write time, so their SHA-256 sums in the manifest
   change with every build and a rebuilt GDS can be told from the released one
   only by size and sum; its content beyond the dates has not been compared.
-* The handed-off SDCs use the sign-off command's mean-arrival procedures
-  (``at_mean_arrival``); a tool without them needs each budget's reference pin
-  by hand.
+* Each hand-off SDC fixes the budgets' reference registers that the flow's
+  extraction gives at its corner. Read with another extraction (the sign-off
+  command's own), the register nearest the mean can be another one, which moved
+  the partition's port slacks by up to 1.6 ps. In shift mode the hand-off SDCs'
+  worst slacks are not comparable with the sign-off command's items, which name
+  the functional paths there, and the top's output setup at FF differs by
+  150 ps from S18's; neither is explained.
+* The flat SDC of both levels as one netlist is not handed off in plain form,
+  so chip integration times the switch through the partition views or with the
+  project's own ``make flat-timing``.
 * The register files' GDS cells are empty (the kit has no layout for them), and
   neither level's LEF carries antenna data or power.
 * The flat SDC bounds the clock-pair crossings without scoping them to one
   instance, drops the partition's own uncertainty and derates in favour of the
   top's, reads a fixed list of files, and gives STA-3440 warnings on module
-  pins; the flat SDC of each mode is about 18 MB.
+  pins.
 * The top's drop analysis feeds each partition's current at the centre line of
   its M6 pins, and the top's grid was tuned against that feed.

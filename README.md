@@ -11,82 +11,31 @@ macros.
 
 ![Top placement by unit, run T11](runs/loden_lsw_place.png)
 
-The RTL was frozen at commit `7210e4f`; two steps changed it since, for reasons
-from sign-off and bench runs (commits `b46374a` and `8b85bb2`, `doc/plan.rst`,
-"RTL freeze"). Both levels are signed off at this commit: the partition's whole
-run S17 on P8 and the top's whole run S18 on T11 each gave SIGNOFF PASS. Only
-SIGNOFF PASS from the sign-off command counts as signed off. The targets table
-gives the figures of these runs and layouts, which come from commit `8b85bb2`
-and the bench commits after it (`3d2853a`, `78b3983`).
+## Status
 
-## Since release 1.0
+This is release 1.1 (`VERSION`). Both levels are signed off on the layouts P8
+and T11, built from the RTL of commit `8b85bb2` and the benches of `3d2853a`
+and `78b3983`: the partition's whole run S17 and the top's S18 each gave
+SIGNOFF PASS, and the release bars S19 and S20 repeated them with every
+recorded figure held. Only SIGNOFF PASS from the sign-off command counts as
+signed off. The targets table gives the figures of these runs and layouts. The
+RTL and the testbenches are frozen; a change of function is made as an ECO
+patch on the released layout. The hand-off views, with plain SDC files that
+need no other file, are built by `make handoff` and listed in
+`doc/handoff_manifest.txt`.
 
-After the release, every surviving mutant of S15 and S16 was answered
-(`runs/h_after_release.rst`). The partition's bench now catches 25 in its
-`lane_reset` run, and the top's `errors` run catches control mutant 93, with a
-far-end model that puts idle blocks inside frames. Working through the root
-clock gate found an RTL fault: a frame cut by a loss of lock soon after the link
-returned to an idle port was not counted. The reframer now keeps the gate open
-while the link changes (`8b85bb2`), and the partition's `sleep` run checks it.
-Both layouts were built again (P8, T11) and both levels signed off again (S17,
-S18). The release bars and a clean-clone `make signoff` have not been run at
-this commit; `VERSION` and `doc/handoff_manifest.txt` still describe release 1.0.
-Continuous integration (`bash .ci/run` in a fresh clone with an empty home
-folder) passed 22 of 22 steps at `7b89138` in 1,599 s and built both layouts
-again with the flow figures of P8 and T11. The commits after it record that,
-change documents, and make the global-route summary (`make congestion`, not a
-CI step) read the DEF with the floorplan check's parser, with the same output.
+Open at this release (details and the known weaknesses in
+`doc/release_notes.rst`):
 
-## Release 1.0
-
-Release 1.0 is commit `a3154e0`, with its records up to `1c438c1`. At that commit `make -j3 signoff`
-ran in a fresh clone with `build/` empty and built the layouts P7 and T10 again
-with the same flow figures; its partition run S12 and top run S14 gave SIGNOFF PASS
-with every figure of S9 and S10, its own checks gave every figure of the release's
-targets table, and the command ended with status 0 after 15,279 s. The
-commits from `a3154e0` to `1c438c1` change run records, documents, the formal
-proofs of `make formal-reframer` and `make formal-crc`, and when make runs
-synthesis and the views again (on their inputs' content instead of their dates,
-`5f8d08b` and `51757f6`); none changes a layout's or a sign-off check's inputs, and CI at
-`51757f6` built both layouts again with the flow figures of P7 and T10. On layouts
-built again at `fd2f0a6`, with the same flow figures, the partition's whole
-run S15 and the top's release run S16 gave SIGNOFF PASS with every recorded
-figure held, and kept S16's report. Each figure
-names its run (`runs/runs.rst`, the records in `runs/`, and
-`runs/g_release.rst` for the release). `VERSION` holds 1.0,
-`doc/release_notes.rst` gives the contents, how to rebuild, the known
-weaknesses and the open items, and `doc/handoff_manifest.txt` lists every
-hand-off view that `make handoff` built from P7 and T10, with its size, SHA-256
-sum and the commit it was built at.
-
-Signed off at the release:
-
-- `lsw_port`: S9, SIGNOFF PASS, 28 checks, repeated from a clean clone by S12
-  (28 checks, the lock check included) and on a layout built again by S15
-  (29 checks, its record check holding 24 of 24 figures).
-- `loden_lsw`: S10, SIGNOFF PASS, 29 checks, the levels check reading S9,
-  repeated from a clean clone by S14 (29 checks, the levels check reading S12).
-- Release bars: S11 (`loden_lsw`, 30 checks, on T10) and S13 (`lsw_port`, 29
-  checks, on the layout of S12), each SIGNOFF PASS with every recorded figure
-  held; S16 repeated the top's (30 checks, the levels check reading S15, the
-  partition's whole run on the same rebuilt layout).
-
-Open at this commit:
-
-- The release bars and a clean-clone `make signoff` on P8 and T11, which have
-  not been run (the release's ran on P7 and T10).
-- Survivors of the mutant draws in S17 and S18, each answered in
-  `runs/h_after_release.rst`: partition 14, 18, 26 and the controls 94 and
-  111; top 4, 13, 15, 22 and the controls 100, 105 and 107. 26 and 111 are
-  proved equivalent by `make formal-reframer`, and 107 by `make formal-crc`;
-  the others are not proved. The other known weaknesses are in the release
-  notes.
-- Global route overflows at both levels against the capacity less the 25% that
-  the platform's settings hold back for detailed routing: 1,374 tracks in the
-  partition's main route and 1,150 into detailed routing, 414 and 1,399 at the
-  top (`make congestion` on P8 and T11). Every overflowing gcell edge still has
-  free tracks, and detailed routing ends with 0 violations
-  (`runs/d_routability.rst`).
+- Global route overflows at both levels into the 25% of capacity held back for
+  detailed routing (P8 1,150 tracks, T11 1,399), which detailed routing clears
+  with 0 violations (`runs/d_routability.rst`).
+- Mutants that the benches do not catch and that no proof answers: partition
+  14, 18 and control 94; top 4, 13, 15, 22 and controls 100 and 105
+  (`runs/h_after_release.rst`).
+- Two receive faults found by reasoning and not shown by any run: the
+  reframer's discard when a window is taken in the cycle of the link's return,
+  and an XOFF request held over a lane reset.
 
 ## Targets and results
 
@@ -119,14 +68,15 @@ Open at this commit:
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P8 and T11 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 5,398 s into the run | S18 (`runs/b_top_audit.rst`) |
 | continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 1,599 s, flow figures of P8 and T11 | `bash .ci/run` at `7b89138` (earlier at `a3154e0` to `1e27989`) |
-| release bars | SIGNOFF PASS | partition 29 checks, top 30 checks, at release 1.0 on P7 and T10; not run on P8 and T11 | S13; S11, repeated by S16 |
+| release bars | SIGNOFF PASS | partition 29 checks, every recorded figure held; top S20_ROW | S19, S20 |
+| hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path | `make handoff-timing` on P8 and T11 |
 
 ## Using the repository
 
 The tools are the machine's synthesis, layout, simulation and equivalence tools,
 named only in `tools/` (see `tools/README.rst`), the OpenROAD flow scripts at
-`$FLOW_HOME`, Verilator, and the sign-off command `signoff`, which is the
-project's sign-off. The protocol models need the `rumur` package.
+`$FLOW_HOME`, OpenROAD's STA (`sta`) for the hand-off SDCs, Verilator, and the
+sign-off command `signoff`, which is the project's sign-off. The protocol models need the `rumur` package.
 
 | command | what it does |
 |---|---|
@@ -144,6 +94,8 @@ project's sign-off. The protocol models need the `rumur` package.
 | `make formal-reframer` | the partition's surviving mutants 26 and 111 proved equivalent at the reframer's outputs, each with a control that must fail |
 | `make formal-crc` | the top's control survivor 107 proved equivalent at the transmit CRC unit's outputs, with a control that must fail |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
+| `make handoff-timing` | each hand-off SDC read with only the hand-off views in OpenROAD's STA at SS and FF, set against the sign-off runs |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level's release run |
 | `make eqcheck-LEVEL` | equivalence of the RTL and the level's synthesized netlist, and of that and the final netlist |
 | `make idle-power` | the idle power ratio over both levels' final netlists (outside CI) |
 | `make -j3 signoff` | both levels to GDS, the whole sign-off of each (with `--record`) and every own check, the top's layout beside the partition's sign-off |
