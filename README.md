@@ -93,6 +93,7 @@ sign-off command `signoff`, which is the project's sign-off. The protocol models
 | `make formal-fifo` | the row FIFOs' reset ordering, proved with each synchronizer resolving in two or three edges |
 | `make formal-reframer` | the partition's surviving mutants 26 and 111 proved equivalent at the reframer's outputs, each with a control that must fail |
 | `make formal-crc` | the top's control survivor 107 proved equivalent at the transmit CRC unit's outputs, with a control that must fail |
+| `make -j4 eco-run` | the bench patches of `eco/` and any RTL patches in `ECO_RTL_PATCHES` applied to a copy of `rtl/` and `tb/`, and the partition bench's `link_return` and `xoff_reset` runs for seeds 1 to 4 (`runs/i_receive_probes.rst`) |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make handoff-timing` | each hand-off SDC read with only the hand-off views in OpenROAD's STA at SS and FF, set against the sign-off runs |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level's release run |
