@@ -63,6 +63,16 @@ Open at release 1.1
   the unproved survivors, as in the README.
 * The weaknesses below.
 
+After release 1.1
+-----------------
+
+The two receive weaknesses that came from reading the RTL were each given a
+directed partition run, kept as a patch to the bench under ``eco/``
+(``make -j4 eco-run``, ``runs/i_receive_probes.rst``). Neither fails on the
+released RTL at any phase that the pins can produce, and each fails on a
+deliberate fault in a copy of the RTL. No ECO was made, since no run shows a
+fault, and the known weaknesses below say what each run showed.
+
 Release 1.0
 -----------
 
@@ -171,9 +181,14 @@ Design
 * The two CRC units (the receive check and the transmit generator) each hold
   their own copy of the 256-bit XOR matrix and the 32 x 32 loop matrix
   (2,087 and 3,156 cells, "Cell count by unit" in the plan).
-* The reframer's idle gate: after a lost last row the reframer may keep
-  discarding past link-up when a window is taken in the same cycle, and a loss
-  of link without a flush is not exercised by the partition's bench.
+* The reframer's discard ends at the link's return in a branch that is skipped
+  when a window is taken in the cycle in which ``link_up`` rises. No run can
+  reach that cycle from the pins: the first row after the return reaches the
+  reframer at least 3 core cycles after the rise, through the row FIFO's
+  synchronizers (``link_return`` in ``make eco-run``, 160 trials, every phase
+  from 3 to 19 cycles but 9 and 16, ``runs/i_receive_probes.rst``). The branch
+  is a latent hazard for a faster core clock, not a fault at the specified
+  clocks.
 * Widths below ``WORD_BITS`` = 256 do not reach line rate (a 128-bit word carries
   172.8 Gb/s), so the parameter is only useful at 256.
 * The row FIFOs hold their rows in flops without clock gates of their own, so
@@ -211,9 +226,14 @@ Verification
   at the partition's pins, which is not written.
 * The partition's bench does not use the far-end model's idle blocks inside
   frames; only the top's ``errors`` run does.
-* After a lane reset the receive core can hold an XOFF request that a real mark
-  raised while the row FIFO's read side was in reset; no bench run shows it
-  reaching the far end.
+* An XOFF request that a real mark raises while the receive row FIFO's read
+  side is in reset was suspected to outlive its cause. ``xoff_reset`` in
+  ``make eco-run`` sweeps the lane reset over every core cycle from 16 before to
+  32 after the mark (392 trials) and finds that the request ends as the
+  interface specification says: it stands only while the words that raised it
+  remain, and XON follows within its bound. It is taken off this list. The
+  row-FIFO term of the marks cannot be raised in that run, since the row level
+  is held at 0 in reset and never exceeds one row at the specified clocks.
 * The row-FIFO term of the XOFF marks (``row_level`` at ``ROW_MARK``) is not
   reached at the specified clocks, since the receive row FIFO never held more
   than one row in any partition run.

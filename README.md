@@ -33,9 +33,15 @@ Open at this release (details and the known weaknesses in
 - Mutants that the benches do not catch and that no proof answers: partition
   14, 18 and control 94; top 4, 13, 15, 22 and controls 100 and 105
   (`runs/h_after_release.rst`).
-- Two receive faults found by reasoning and not shown by any run: the
-  reframer's discard when a window is taken in the cycle of the link's return,
-  and an XOFF request held over a lane reset.
+- The clean-clone `make -j3 signoff` of the release commit has not been run
+  (at `7ff1b22`, which differs only in the hand-off writer and documents, it
+  ended with status 0 in 7,454 s with every figure). The hand-off SDCs' shift
+  figures and the top's output setup at FF are not reconciled with sign-off's
+  (`runs/j_release_1_1.rst`).
+
+The two receive weaknesses that came from reading the RTL were given directed
+runs (`make -j4 eco-run`, `runs/i_receive_probes.rst`); neither fails on the
+released RTL, so no ECO was made.
 
 ## Targets and results
 
