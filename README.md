@@ -34,8 +34,9 @@ Open at this release (details and the known weaknesses in
   14, 18 and control 94; top 4, 13, 15, 22 and controls 100 and 105
   (`runs/h_after_release.rst`).
 - The clean-clone `make -j3 signoff` of the release commit has not been run
-  (at `7ff1b22`, which differs only in the hand-off writer and documents, it
-  ended with status 0 in 7,454 s with every figure). The hand-off SDCs' shift
+  (at `7ff1b22` it ended with status 0 in 7,454 s with every figure; the
+  release adds the hand-off SDC writer, the flat report's register skew, the
+  ECO bench patches and documents, and changes no layout input). The hand-off SDCs' shift
   figures and the top's output setup at FF are not reconciled with sign-off's
   (`runs/j_release_1_1.rst`).
 
