@@ -45,7 +45,8 @@ Signed off
 * ``lsw_port``: S17, SIGNOFF PASS, 28 checks, on P8. Release bars S19, SIGNOFF
   PASS, 29 checks, every recorded figure held.
 * ``loden_lsw``: S18, SIGNOFF PASS, 29 checks, its levels check reading S17.
-  Release bars S20 (``runs/j_release_1_1.rst``).
+  Release bars S20, SIGNOFF PASS, 30 checks, its levels check reading S19,
+  every recorded figure held (``runs/j_release_1_1.rst``).
 
 The figures are in the README's targets table, each with its run.
 

@@ -441,3 +441,25 @@ named in the last column.
      - 33,719 (synthesis)
      - 9,971
      - ``h_after_release.rst``
+   * - S19
+     - ``lsw_port``
+     - release bars on P8, PASS (29 checks, record 24 of 24)
+     - +40.5
+     - n/a
+     - +15.7
+     - n/a
+     - 0 (drc)
+     - 65,211 (synthesis)
+     - 14,635
+     - ``j_release_1_1.rst``
+   * - S20
+     - ``loden_lsw``
+     - release bars on T11, levels reading S19, PASS (30 checks, record 20 of 20)
+     - +21.2
+     - n/a
+     - +10.1
+     - n/a
+     - 0 (drc)
+     - 33,719 (synthesis)
+     - 9,971
+     - ``j_release_1_1.rst``
