@@ -385,9 +385,8 @@ on P8 and T11):
      - 98.22 ps
 
 Of the 124.88 ps at SS, about 59 ps are the 5% derates on the two arrivals and
-22 ps the setup uncertainty, less 23.48 ps of credit. In shift mode the report
-still ends at the root gates with their enable checks set aside, and is not
-separated further.
+22 ps the setup uncertainty, less 23.48 ps of credit. Shift mode gives the same
+pairs and figures.
 
 The worst paths that cross a partition pin:
 

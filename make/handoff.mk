@@ -21,9 +21,6 @@ HANDOFF_STA ?= sta
 HANDOFF_STA_THREADS ?= 4
 HANDOFF_WORK ?= $(ROOT)/build/handoff-work
 HANDOFF_MODES := func shift
-HANDOFF_SS := slow
-HANDOFF_TT := typ
-HANDOFF_FF := fast
 CORNER_OF_slow := SS
 CORNER_OF_typ := TT
 CORNER_OF_fast := FF
@@ -32,24 +29,22 @@ CORNER_OF_fast := FF
 # partition files are sourced under each instance by a procedure, which a plain file
 # cannot keep, and make flat-timing reads it in the project.
 HANDOFF_VARIANTS := lsw_port loden_lsw
-VARIANT_LEVEL_lsw_port := lsw_port
-VARIANT_LEVEL_loden_lsw := loden_lsw
 VARIANT_CORNERS_lsw_port := slow typ fast
 VARIANT_CORNERS_loden_lsw := slow fast
 VARIANT_NETLISTS_lsw_port = $(HANDOFF_DIR)/lsw_port/lsw_port.v
 VARIANT_NETLISTS_loden_lsw = $(HANDOFF_DIR)/loden_lsw/loden_lsw.v
 VARIANT_VIEWS_lsw_port =
 VARIANT_VIEWS_loden_lsw = $(HANDOFF_DIR)/lsw_port/lsw_port_$(1).lib
-VARIANT_SPEF = $(HANDOFF_DIR)/$(VARIANT_LEVEL_$(1))/$(VARIANT_LEVEL_$(1))_$(2).spef
+VARIANT_SPEF = $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef
 HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VARIANT_CORNERS_$(1)),$(1)_$(mode)_$(corner).sdc))
 HANDOFF_SDC_INPUTS := $(ROOT)/flow/scripts/handoff_sdc.tcl $(wildcard $(ROOT)/constraints/*.sdc $(ROOT)/constraints/*/*.sdc)
 
 # $(1) variant, $(2) mode, $(3) corner (slow, typ, fast)
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(VARIANT_LEVEL_$(1))/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_INPUTS) $(VARIANT_NETLISTS_$(1)) \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_INPUTS) $(VARIANT_NETLISTS_$(1)) \
 		$(call VARIANT_SPEF,$(1),$(3)) $(call VARIANT_VIEWS_$(1),$(3))
 	mkdir -p $$(@D) $(HANDOFF_WORK)
-	HANDOFF_CORNER=$(CORNER_OF_$(3)) HANDOFF_MODE=$(2) DESIGN_NAME=$(VARIANT_LEVEL_$(1)) \
+	HANDOFF_CORNER=$(CORNER_OF_$(3)) HANDOFF_MODE=$(2) DESIGN_NAME=$(1) \
 	  LIB_FILES="$(CORNER_FILES_$(CORNER_OF_$(3))) $(MACRO_LIBS) $(call VARIANT_VIEWS_$(1),$(3))" \
 	  NETLISTS="$(VARIANT_NETLISTS_$(1))" SPEF=$(call VARIANT_SPEF,$(1),$(3)) \
 	  SOURCE_SDC=$(ROOT)/constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@ HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$(1)) \
@@ -63,7 +58,7 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(foreach mode,$(HANDOFF_MODES),$(foreach 
 # EXPECTED FILES
 handoff_files = $(1)/$(1).lef $(1)/$(1).gds $(1)/$(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS_$(1)),$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef) \
-	$(addprefix $(1)/,$(foreach variant,$(HANDOFF_VARIANTS),$(if $(filter $(1),$(VARIANT_LEVEL_$(variant))),$(call HANDOFF_SDC_FILES,$(variant)))))
+	$(addprefix $(1)/,$(call HANDOFF_SDC_FILES,$(1)))
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level))) loden_lsw/loden_lsw.bumps.toml
 
 # COPIES
@@ -120,14 +115,13 @@ handoff-manifest: handoff
 # Each plain SDC read with only the hand-off's netlist, views and SPEF and the kit's Liberty,
 # at the slow and the fast corner. Each must give the figures that the same session gives
 # with the project's own constraints, and its worst slacks are set against the sign-off
-# runs. With HANDOFF_PARASITICS=signoff the same
-# sessions read the sign-off runs' own extraction instead, which tells apart what the
-# parasitics give from what the SDC gives.
+# runs. With HANDOFF_PARASITICS=signoff the same sessions read the sign-off runs' own
+# extraction instead, which tells apart what the parasitics give from what the SDC gives.
 HANDOFF_PARASITICS ?= handoff
 HANDOFF_TIMING_DIR ?= $(ROOT)/build/handoff-timing/$(HANDOFF_PARASITICS)
 HANDOFF_TIMING_CORNERS := slow fast
 SIGNOFF_SPEF = $(ROOT)/build/signoff/$(1)/parasitics/$(CORNER_OF_$(2)).spef
-TIMING_SPEF = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call SIGNOFF_SPEF,$(VARIANT_LEVEL_$(1)),$(2)),$(call VARIANT_SPEF,$(1),$(2)))
+TIMING_SPEF = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call SIGNOFF_SPEF,$(1),$(2)),$(call VARIANT_SPEF,$(1),$(2)))
 
 # $(1) variant, $(2) mode, $(3) corner, $(4) report, $(5) SDC, $(6) set for the project's own
 # constraints, which the same session must read to the same figures
@@ -135,7 +129,7 @@ define handoff_timing_rule
 $(4): $(5) $(ROOT)/flow/scripts/handoff_timing.tcl $(VARIANT_NETLISTS_$(1)) $(call VARIANT_SPEF,$(1),$(3))
 	mkdir -p $$(@D)
 	rm -f $$@
-	HANDOFF_CORNER=$(CORNER_OF_$(3)) HANDOFF_MODE=$(2) DESIGN_NAME=$(VARIANT_LEVEL_$(1)) \
+	HANDOFF_CORNER=$(CORNER_OF_$(3)) HANDOFF_MODE=$(2) DESIGN_NAME=$(1) \
 	  LIB_FILES="$(CORNER_FILES_$(CORNER_OF_$(3))) $(MACRO_LIBS) $(call VARIANT_VIEWS_$(1),$(3))" \
 	  NETLISTS="$(VARIANT_NETLISTS_$(1))" SPEF=$(call TIMING_SPEF,$(1),$(3)) \
 	  HANDOFF_SDC=$(strip $(5)) HANDOFF_REPORT=$$@ $(if $(6),SOURCE_CONSTRAINTS=1) \
@@ -144,7 +138,7 @@ $(4): $(5) $(ROOT)/flow/scripts/handoff_timing.tcl $(VARIANT_NETLISTS_$(1)) $(ca
 endef
 $(foreach variant,$(HANDOFF_VARIANTS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
 	$(eval $(call handoff_timing_rule,$(variant),$(mode),$(corner),$(HANDOFF_TIMING_DIR)/$(variant)_$(mode)_$(corner).txt,\
-	  $(HANDOFF_DIR)/$(VARIANT_LEVEL_$(variant))/$(variant)_$(mode)_$(corner).sdc,)) \
+	  $(HANDOFF_DIR)/$(variant)/$(variant)_$(mode)_$(corner).sdc,)) \
 	$(eval $(call handoff_timing_rule,$(variant),$(mode),$(corner),$(HANDOFF_TIMING_DIR)/source/$(variant)_$(mode)_$(corner).txt,\
 	  $(ROOT)/constraints/$(variant)_$(mode).sdc,source)))))
 

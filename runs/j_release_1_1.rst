@@ -246,5 +246,7 @@ register pair on a timed path is then the spine's output station register
 ``u_port3/u_egress.input_data[5]`` (early arrival 525.18 ps), 124.88 ps with
 the derates, the 22 ps uncertainty and 23.48 ps of reconvergence credit; at FF
 98.22 ps. The integration notes ("Flat timing") say why the limit applies to
-the spread. In shift mode the report still ends at the root gates, which the
-run did not separate further.
+the spread. Shift mode gives the same pairs. An earlier run of the first form
+of this report gave 272.25 ps in shift mode, still at the root gates; the run of
+the committed script (``make -j2 flat-timing FLAT_THREADS=2``, as CI runs it)
+gives the func pairs there, and the cause of the earlier figure was not found.

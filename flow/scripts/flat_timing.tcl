@@ -216,14 +216,17 @@ foreach level [concat [list $::env(DESIGN_NAME)] $instances] {
 
 # OpenSTA's skew counts only register pairs that a timed path joins, clock gates'
 # enable checks among them, with uncertainty and reconvergence credit.
-foreach {key check} {core_clk_path_skew_setup_ps -setup core_clk_path_skew_hold_ps -hold} {
-  with_output_to_variable text {report_clock_skew $check -clock $core_clock -digits 2}
-  if {![regexp {(-?[\d.]+)\s+(setup|hold) skew} $text -> skew]} {
-    error "no core_clk skew in: $text"
+proc add_path_skew {prefix label} {
+  foreach check {setup hold} {
+    with_output_to_variable text {report_clock_skew -$check -clock [get_clocks core_clk] -digits 2}
+    if {![regexp {(-?[\d.]+)\s+(setup|hold) skew} $text -> skew]} {
+      error "no core_clk skew in: $text"
+    }
+    add core_clk_${prefix}_skew_${check}_ps $skew
+    note "report_clock_skew -$check$label: [string trim $text]"
   }
-  add $key $skew
-  note "report_clock_skew $check: [string trim $text]"
 }
+add_path_skew path ""
 
 # REGISTER PAIRS
 # The skew above is worst at the partitions' root clock gates, whose clock pins stand ahead
@@ -232,14 +235,7 @@ foreach {key check} {core_clk_path_skew_setup_ps -setup core_clk_path_skew_hold_
 # registers that a timed path joins. Nothing after this point reads slack.
 set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 set_disable_timing -from CLK -to SE [get_lib_cells */ICG*]
-foreach {key check} {core_clk_register_skew_setup_ps -setup core_clk_register_skew_hold_ps -hold} {
-  with_output_to_variable text {report_clock_skew $check -clock $core_clock -digits 2}
-  if {![regexp {(-?[\d.]+)\s+(setup|hold) skew} $text -> skew]} {
-    error "no core_clk register skew in: $text"
-  }
-  add $key $skew
-  note "report_clock_skew $check, clock gate enables off: [string trim $text]"
-}
+add_path_skew register ", clock gate enables off"
 
 # REPORT
 set report $::env(FLAT_REPORT)

@@ -6,7 +6,7 @@ set corner $::env(HANDOFF_CORNER)
 
 # EXCEPTION REASONS
 namespace eval handoff {
-  variable skip_files [list [file normalize [info script]]]
+  variable script [file normalize [info script]]
   variable lines
 }
 
@@ -24,12 +24,12 @@ proc handoff::source_lines {file} {
 # command. The file that read_sdc reads is evaluated a command at a time, which leaves no
 # file in the frame, so there the reader's own file and line count stand in.
 proc handoff::caller_location {} {
-  variable skip_files
+  variable script
   for {set level [expr {[info frame] - 2}]} {$level > 0} {incr level -1} {
     if {[catch {info frame $level} frame] || [catch {dict get $frame type} type]} continue
     if {$type ne "source" || ![dict exists $frame file]} continue
     set file [file normalize [dict get $frame file]]
-    if {$file in $skip_files} continue
+    if {$file eq $script} continue
     return [list $file [dict get $frame line]]
   }
   if {[info exists ::sta::include_line] && [info script] ne ""} {

@@ -39,9 +39,13 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 add unannotated_drivers $unannotated
 
 # UNCONSTRAINED
+# The check prints nothing when every endpoint is constrained.
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
-set count 0
-regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained -> count
+if {[string trim $unconstrained] eq ""} {
+  set count 0
+} elseif {![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained -> count]} {
+  error "no unconstrained endpoint count in: $unconstrained"
+}
 add unconstrained_endpoints $count
 
 # SLACK
