@@ -13,7 +13,7 @@ macros.
 
 ## Status
 
-This is release 1.1 (`VERSION`): commit `a1aee68`, with its hand-off manifest in `632cc39` and its run records in the commits after it. Continuous integration passed 22 of 22 steps from a fresh clone at `43589ff`; the commits after it add run records and documents only. Both levels are signed off on the layouts P8
+This is release 1.1 (`VERSION`): commit `a1aee68`, with its hand-off manifest in `632cc39` and its run records in the commits after it. Continuous integration passed 22 of 22 steps from a fresh clone at `43589ff`. The commits after it add run records and documents, and one review commit reworks the flat report's skew procedure and the hand-off scripts; `make -j2 flat-timing FLAT_THREADS=2` (the CI step) and `make handoff-timing` passed on it, and CI itself was not run again. Both levels are signed off on the layouts P8
 and T11, built from the RTL of commit `8b85bb2` and the benches of `3d2853a`
 and `78b3983`: the partition's whole run S17 and the top's S18 each gave
 SIGNOFF PASS, and the release bars S19 and S20 repeated them with every
