@@ -13,7 +13,7 @@ macros.
 
 ## Status
 
-This is release 1.1 (`VERSION`): commit `a1aee68`, with its hand-off manifest in `632cc39` and its run records in the commits after it. Continuous integration passed 22 of 22 steps from a fresh clone at `43589ff`. The commits after it add run records and documents, and one review commit reworks the flat report's skew procedure and the hand-off scripts; `make -j2 flat-timing FLAT_THREADS=2` (the CI step) and `make handoff-timing` passed on it, and CI itself was not run again. Both levels are signed off on the layouts P8
+This is release 1.1 (`VERSION`): commit `a1aee68`, with its hand-off manifest in `632cc39` and its run records in the commits after it. Continuous integration passed 22 of 22 steps from a fresh clone with an empty home folder at `93eb1d4` in 1,519 s (and at `43589ff` before the review commit); only this sentence changed after it. Both levels are signed off on the layouts P8
 and T11, built from the RTL of commit `8b85bb2` and the benches of `3d2853a`
 and `78b3983`: the partition's whole run S17 and the top's S18 each gave
 SIGNOFF PASS, and the release bars S19 and S20 repeated them with every
@@ -74,7 +74,7 @@ released RTL, so no ECO was made.
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S17, S18 |
 | equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P8 and T11 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 5,398 s into the run | S18 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 1,795 s, flow figures of P8 and T11 | `bash .ci/run` at `43589ff` (earlier at `7b89138`) |
+| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 1,519 s, flow figures of P8 and T11 | `bash .ci/run` at `93eb1d4` (earlier at `43589ff`, `7b89138`) |
 | release bars | SIGNOFF PASS | partition 29 checks, every recorded figure held; top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
 | hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path | `make handoff-timing` on P8 and T11 |
 
