@@ -1,7 +1,6 @@
-diff -ruN a/tb/lsw_port_tb.sv b/tb/lsw_port_tb.sv
---- a/tb/lsw_port_tb.sv	2026-12-24 03:43:35.827384909 +0000
-+++ b/tb/lsw_port_tb.sv	2026-12-24 04:07:16.976801904 +0000
-@@ -2501,6 +2501,185 @@
+--- a/tb/lsw_port_tb.sv	2026-12-24 05:11:52.545313904 +0000
++++ b/tb/lsw_port_tb.sv	2026-12-24 05:11:52.927901353 +0000
+@@ -2066,6 +2066,185 @@
      pass();
    endtask
  
@@ -187,11 +186,11 @@ diff -ruN a/tb/lsw_port_tb.sv b/tb/lsw_port_tb.sv
    // RUN SELECTION
    initial begin
      int bad_lane;
-@@ -2549,6 +2728,7 @@
-       "tx_rows":    test_tx_rows();
-       "link_return": test_link_return();
-       "xoff_reset": test_xoff_reset();
+@@ -2100,6 +2279,7 @@
+     $display("run %s seed %0d core period %0.4f ns lane phase %0.3f ns", test, seed, core_period, lane_phase);
+ 
+     case (test)
 +      "separator_ready": test_separator_ready();
-       default:      fail($sformatf("unknown test %s", test));
-     endcase
-   end
+       "workload":   test_workload();
+       "bonding":    test_bonding();
+       "lane_end":   test_lane_end();

@@ -71,6 +71,29 @@ $(ECO_WIDE_SRC)/patched: $(ECO_SRC)/patched
 
 eco-src: $(ECO_SRC)/patched $(ECO_WIDE_SRC)/patched
 
+# The sign-off configurations of the ECO read their RTL and benches from a copy of their own,
+# patched with every RTL patch and every bench patch but the two runs that read signals
+# inside the design, since the sign-off bench must see the design at its pins alone.
+ECO_PROBE_PATCHES := $(ROOT)/eco/0001-bench-link-return-run.patch $(ROOT)/eco/0002-bench-xoff-reset-run.patch
+ECO_SIGNOFF_SRC := $(ECO_DIR)/signoff/src
+ECO_SIGNOFF_PATCHES = $(filter-out $(ECO_PROBE_PATCHES),$(ECO_BENCH_PATCHES)) $(sort $(wildcard $(ROOT)/eco/*-rtl-*.patch))
+
+$(ECO_DIR)/signoff/inputs.sha256: FORCE
+	@$(call content_stamp,eco sign-off sources,$@,$(wildcard $(ROOT)/rtl/*.v $(ROOT)/tb/*.sv $(ROOT)/tb/models/*.v) $(ECO_SIGNOFF_PATCHES))
+
+$(ECO_SIGNOFF_SRC)/patched: $(ECO_DIR)/signoff/inputs.sha256
+	rm -rf $(ECO_SIGNOFF_SRC)
+	mkdir -p $(ECO_SIGNOFF_SRC)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SIGNOFF_SRC)
+	for file in $(ECO_SIGNOFF_PATCHES); do \
+	  patch -p1 -d $(ECO_SIGNOFF_SRC) --batch --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	! grep -n '\bdut\.' $(ECO_SIGNOFF_SRC)/tb/*.sv
+	touch $@
+
+.PHONY: eco-signoff-src
+eco-signoff-src: $(ECO_SIGNOFF_SRC)/patched
+
 # BENCHES
 # $(1) source folder, $(2) object folder, $(3) bench top, $(4) RTL modules, $(5) bench file
 define eco_compile
