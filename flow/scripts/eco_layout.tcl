@@ -1,0 +1,70 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+
+set block [ord::get_db_block]
+
+# CELLS BEFORE THE EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getId] 1
+}
+
+# EDITS
+global_route -start_incremental
+source $::env(ECO_EDITS)
+global_connect
+
+# PLACEMENT
+# Only the new cells move: every cell of the released layout is locked while the new ones
+# are legalized, so no other wire has to be routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getId]] } {
+    incr added
+    puts "eco cell [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  }
+}
+puts "eco: $added cells added, [llength $::eco_touched] nets to route again"
+
+# ROUTING
+foreach name $::eco_touched {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty OR_SEED] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+if { ![design_is_routed] } {
+  error "eco: nets are left unrouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,80 @@
+# ECO LAYOUTS OF RELEASE 1.1
+# The RTL patches of eco/ are applied to a copy of rtl/, which is synthesized as the flow
+# does. scripts/eco_patch.py finds the nets to change in the released layout's netlist,
+# proves by random simulation that the edited netlist equals the new synthesis at every
+# register, macro and output, and writes the edits as an odb script. The layout tool then
+# applies them to the released routed database (5_2_route.odb), legalizes the new cells
+# alone, routes the changed nets again, and the flow's finishing steps write the final
+# database, netlist, parasitics and GDS. Those steps read the level's constraints again,
+# since the SDC that the flow wrote names a register by a name that the ECO can change. Each level is built under ECO_LAYOUT_DIR/LEVEL,
+# the partition first, since the top reads its views and GDS. Not part of CI.
+#
+#   make eco-layout             both levels, then their views and final DEF
+#   make eco-layout-lsw_port    the partition alone
+ECO_LAYOUT_DIR ?= $(ROOT)/build/eco-layout
+ECO_LAYOUT_SRC := $(ECO_LAYOUT_DIR)/src
+ECO_LAYOUT_PATCHES := $(sort $(wildcard $(ROOT)/eco/*-rtl-*.patch))
+ECO_LAYOUT_RTL = $(sort $(wildcard $(ECO_LAYOUT_SRC)/rtl/*.v))
+ECO_PORT_VIEWS := $(ECO_LAYOUT_DIR)/lsw_port/views
+eco_results = $(ECO_LAYOUT_DIR)/$(1)/results/asap7/$(1)/base
+
+ECO_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT,$(wildcard $(LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_*))) \
+	$(MACRO_LIBS)
+
+orfs_eco = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(ECO_LAYOUT_DIR)/$(1) \
+	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
+	NUM_CORES=$(THREADS) PORT_VIEWS=$(ECO_PORT_VIEWS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco-layout eco-layout-src $(addprefix eco-layout-,$(LEVELS))
+
+# MENDED RTL
+$(ECO_LAYOUT_DIR)/src.sha256: FORCE
+	@$(call content_stamp,eco layout sources,$@,$(RTL) $(ECO_LAYOUT_PATCHES))
+
+$(ECO_LAYOUT_SRC)/patched: $(ECO_LAYOUT_DIR)/src.sha256
+	rm -rf $(ECO_LAYOUT_SRC)
+	mkdir -p $(ECO_LAYOUT_SRC)
+	cp -r $(ROOT)/rtl $(ECO_LAYOUT_SRC)
+	for file in $(ECO_LAYOUT_PATCHES); do \
+	  patch -p1 -d $(ECO_LAYOUT_SRC) --batch --no-backup-if-mismatch < $$file || exit 1; \
+	done
+	touch $@
+
+eco-layout-src: $(ECO_LAYOUT_SRC)/patched
+
+# EACH LEVEL
+# synthesis of the mended RTL, the edits against the released netlist, the layout round,
+# the flow's finishing steps and GDS, then the final DEF and the views.
+define eco_layout_rule
+eco-layout-$(1): $(ECO_LAYOUT_SRC)/patched
+	$(MAKE) BUILD_$(1)=$(ECO_LAYOUT_DIR)/$(1) SOURCES_$(1)="$$(ECO_LAYOUT_RTL)" \
+	  $(ECO_LAYOUT_DIR)/$(1)/synth/1_2_yosys.v
+	python3 $(ROOT)/scripts/eco_patch.py --level $(1) \
+	  --netlist $(call results,$(1))/6_final.v --synth $(ECO_LAYOUT_DIR)/$(1)/synth/1_2_yosys.v \
+	  $(addprefix --lib ,$(ECO_LIBS) $(if $(filter loden_lsw,$(1)),$(PORT_VIEWS)/lsw_port_slow.lib)) \
+	  --script $(ECO_LAYOUT_DIR)/$(1)/eco_edits.tcl > $(ECO_LAYOUT_DIR)/$(1)/eco_patch.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT_DIR)/$(1)/eco_patch.log; exit 1)
+	tail -1 $(ECO_LAYOUT_DIR)/$(1)/eco_patch.log
+	mkdir -p $(call eco_results,$(1))
+	rm -f $(call eco_results,$(1))/5_route.* $(call eco_results,$(1))/6_*
+	cp $(call results,$(1))/5_2_route.odb $(call eco_results,$(1))/eco_start.odb
+	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/eco_start.sdc
+	cp $(call results,$(1))/1_2_yosys.sdc $(call eco_results,$(1))/5_route.sdc
+	$(call orfs_eco,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+	  ECO_EDITS=$(ECO_LAYOUT_DIR)/$(1)/eco_edits.tcl > $(ECO_LAYOUT_DIR)/$(1)/eco_layout.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT_DIR)/$(1)/eco_layout.log; exit 1)
+	$(call orfs_eco,$(1)) do-finish > $(ECO_LAYOUT_DIR)/$(1)/eco_finish.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT_DIR)/$(1)/eco_finish.log; exit 1)
+	$(call orfs_eco,$(1)) do-gds > $(ECO_LAYOUT_DIR)/$(1)/eco_gds.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT_DIR)/$(1)/eco_gds.log; exit 1)
+	$(MAKE) BUILD_$(1)=$(ECO_LAYOUT_DIR)/$(1) PORT_VIEWS=$(ECO_PORT_VIEWS) \
+	  $(ECO_LAYOUT_DIR)/$(1)/final/6_final.def $(1)-views
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_layout_rule,$(level))))
+
+eco-layout:
+	$(MAKE) eco-layout-lsw_port
+	$(MAKE) eco-layout-loden_lsw
