@@ -78,3 +78,12 @@ $(foreach level,$(LEVELS),$(eval $(call eco_layout_rule,$(level))))
 eco-layout:
 	$(MAKE) eco-layout-lsw_port
 	$(MAKE) eco-layout-loden_lsw
+
+# RESET PATHS
+# No timing path may run from a reset pin to an output port of the top after the ECO
+# (the released layout had two, from hresetn to ahb_hreadyout and ahb_hresp).
+.PHONY: eco-reset-paths
+eco-reset-paths:
+	LIBERTY_FILES="$(CORNER_FILES_SS) $(MACRO_LIBS) $(ECO_PORT_VIEWS)/lsw_port_slow.lib" \
+	  DATABASE=$(call eco_results,loden_lsw)/6_final.odb LEVEL_SDC=$(ROOT)/constraints/loden_lsw.sdc \
+	  $(OPENROAD_EXE) -threads 2 -exit $(ROOT)/flow/scripts/reset_output_paths.tcl
