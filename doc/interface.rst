@@ -18,8 +18,8 @@ Parameters and field widths
      - value
      - meaning
    * - ``WORD_BITS``
-     - 256 (128 to 320 in steps of 64)
-     - core word width
+     - 256
+     - core word width, passed from the top to every partition
    * - ``BYTE_BITS``
      - clog2(``WORD_BITS``/8), 5 at 256
      - byte count of a last word, 0 meaning a full word
@@ -33,9 +33,11 @@ Parameters and field widths
      - 5 in a partition, 17 at the top
      - scan chains
 
-A frame of N bytes (after the CRC is stripped) fills ceil(N/32) words at 256
-bits. Byte k of a frame sits in word k/32 at bits ``8*(k%32)+7`` down to
-``8*(k%32)``, so byte 0 is in the low byte of the first word. The last word
+The rules of this note hold at 256 bits, the only width allowed. At 128 bits a
+row of eight lanes takes longer to read than it takes to arrive, and the ingress
+FIFO's marks would not fit the longest frame. A frame of N bytes (after the CRC
+is stripped) fills ceil(N/32) words. Byte k of a frame sits in word k/32 at bits
+``8*(k%32)+7`` down to ``8*(k%32)``, so byte 0 is in the low byte of the first word. The last word
 carries the byte count N mod 32, with 0 for a full word.
 
 Clocks and resets
@@ -65,7 +67,8 @@ Clocks and resets
      - ``hresetn``
      - AHB-Lite slave and registers
 
-The three clocks are asynchronous to each other. Each reset pin asserts
+The three clocks are asynchronous to each other, and each may run up to 200 ppm
+from its period. Each reset pin asserts
 asynchronously at a reset synchronizer and is released two edges of its own
 clock after the pin rises. A reset pin must be held low for at least 32 lane
 clock cycles (82 ns), and every clock must run for at least 32 of its own cycles
@@ -75,9 +78,9 @@ synchronously. Each domain publishes a ready bit (out of reset) to the others
 through a two-stage synchronizer.
 
 No port accepts a transfer while the logic behind it is in reset. A transfer
-offered while the reset pin of its domain is low, or in the two cycles of that
-clock after the pin rises, is ignored (the AHB slave answers it with OKAY and
-reset values).
+offered while the reset pin of its domain is low, or in the cycle of that clock
+in which the pin rises and the next, is ignored (the AHB slave answers it with
+OKAY and reset values).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,14 +104,17 @@ Lane reset of port p
   transmit framer reads and discards whole frames from the egress buffer,
   returns their credits and counts each (``evt_tx_drop``), so no input waits on
   a dead output. ``nfc_pause`` of
-  port p falls. Other ports are not disturbed.
+  port p falls. For up to three rows after the lane reset ends, the transmitter
+  sends as for one lane, until the lane count has crossed from the core. Other
+  ports are not disturbed.
 
 Core reset
   Every core-domain register, both FIFOs of every port, the credit counters, the
   descriptor queues and all words in flight are cleared. The lane side of every
   row FIFO is flushed. The transmit lanes keep sending idle rows, so the far end
-  keeps lock. Every clock gate is held open while the synchronized core reset is
-  asserted. As soon as the lane side sees the core in reset, each port's lane
+  keeps lock. Every port keeps its lane count through the reset, so its lane
+  side stays aligned and its link stays up. Every clock gate is held open while
+  the synchronized core reset is asserted. As soon as the lane side sees the core in reset, each port's lane
   transmitter closes a frame that the reset cut with an empty separator block,
   and, because the XOFF request is reset to off, sends an NFC XON if it had sent
   an XOFF. The far end may then send frames before the configuration has
@@ -119,11 +125,16 @@ Core reset
   the far end has not reset, and sends them after its XON.
 
 Fabric reset
-  The registers return to their reset values (every port disabled, every route
-  invalid). The core follows them: frames in progress end, later frames from the
+  The ``hclk`` registers return to their reset values (every port disabled,
+  every route invalid). The counters, on the core clock, keep their counts. The
+  core follows the registers: frames in progress end, later frames from the
   line are dropped and counted, and frames already queued are read out and
-  discarded as unrouted. While ``hresetn`` is low the AHB slave drives
-  ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no transfer.
+  discarded as unrouted. The AHB slave sees the reset at the first ``hclk`` edge
+  after ``hresetn`` falls. From that edge until the reset ends it drives
+  ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no transfer, so a
+  counter read in its wait states completes at the next edge with OKAY and 0.
+  The one exception is an ERROR response whose first cycle was already given,
+  which keeps its second cycle. Neither output changes between ``hclk`` edges.
 
 First cycle after a reset ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,13 +146,13 @@ First cycle after a reset ends
      - access in the first cycle after the pin rises
      - outcome
    * - ``hresetn``
-     - AHB access whose address phase is in one of the first two ``hclk``
-       cycles after the pin rises
+     - AHB access whose address phase is in the ``hclk`` cycle in which the pin
+       rises or in the next
      - the slave is still in reset: the access completes with OKAY, a read
        returns the register's reset value (0 for a counter), and a write is
        ignored
    * - ``hresetn``
-     - AHB access in the third cycle or later
+     - AHB access from the cycle after those
      - ``hclk`` registers work normally; a counter access gets ERROR until
        STATUS.CORE_READY reads 1, two cycles later
    * - ``core_rst_n``
@@ -272,7 +283,8 @@ that window is dropped and counted by ``evt_rx_drop``, whatever its CRC. Such a
 frame has at most two blocks, so frames of 12 bytes and more are never dropped
 this way. A frame is never delivered corrupted.
 
-When one frame meets several outcomes, the first of these counts: cut (drop),
+When one frame meets several outcomes, the first of these counts: cut or
+dropped by the window rule (drop), started while the port is disabled (drop),
 CRC error (a bad CRC, fewer than 5 bytes, or a separator count above 6), too
 long or no room in the FIFO (drop), commit. A frame that starts while the port
 is disabled is counted at its separator or at its cut. After a cut, blocks are
@@ -280,16 +292,18 @@ discarded up to and including the next separator, or until the link is down,
 since nothing of the cut frame can follow a loss of link. A lost row with no frame in
 progress does nothing, and if it held the start of a frame, the rest of that
 frame fails its CRC. An empty separator outside a frame, an invalid sync header
-and an unknown control block are ignored.
+and an unknown control block are ignored. An empty separator outside a frame
+still counts as a separator for the window rule.
 
 Block lock, bonding and idles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A lane has block lock after 64 consecutive valid sync headers, counted only
   while its ``phy_rx_ready`` is high. Once locked, the blocks are judged in fixed
-  windows of 64 counted from lock, and 16 invalid headers in one window lose the
-  lock. Lock and its counters are cleared while ``phy_rx_ready`` is low, and no
-  slip is given then. The block at ``phy_rx_data`` in the cycle in which
+  windows of 64, the first starting with the header after the one that
+  completes the lock, and 16 invalid headers in one window lose the lock. The
+  header that loses the lock gives no slip. Lock and its counters are cleared
+  while ``phy_rx_ready`` is low, and no slip is given then. The block at ``phy_rx_data`` in the cycle in which
   ``phy_rx_ready`` falls is still received, and the lock clears in the next cycle. While a lane is not locked, an invalid header makes
   ``phy_rx_slip`` high for one lane clock cycle, two cycles after the block was
   at ``phy_rx_data``, and the next 16 headers are judged neither way. The
@@ -382,6 +396,8 @@ We assume this of the far end:
 * A CB row arrives at least every 16 lane cycles while our idles carry NR, as
   our own transmitter sends them, and the lanes are skewed by four cycles at
   most.
+* CB rows come no more often than our own transmitter sends them: on every
+  16th idle row, and on rows whose count is 15 mod 16 while NR arrives.
 
 The far end must also bond on our transmit before traffic can flow. It sees
 valid headers from our lane reset release on and a CB row every 16 idle rows,
@@ -398,7 +414,9 @@ block replaces it. While paused, ``nfc_pause`` is high: the spine issues no pop
 for that output, and the transmit framer sends no frame data or separator after
 the current block. ``nfc_pause`` falls on XON, at the end of a timed pause, on a
 lane or core reset, on loss of lock or bonding, and when the port is disabled.
-``evt_nfc_rx`` pulses once for each NFC block that starts or extends a pause.
+``evt_nfc_rx`` pulses once for each NFC block with XOFF set or P above 0 that
+arrives while the port is enabled and its link is up, whether or not a pause
+already runs.
 The lane transmitter decodes the same blocks on the lane clock, from the rows
 that bonding passes on (the last NFC block of a row wins), and stops sending
 frame rows while paused. There a timed pause withholds exactly P+1 rows, and the
@@ -634,7 +652,9 @@ port is disabled, whole frames are read out and discarded instead, each counted
 by ``evt_tx_drop``. A frame being sent when the link goes down or the port is
 disabled is cut at that point, closed with an empty separator block (so the far
 end drops its first part as a CRC error and takes the next frame whole), and
-counted by ``evt_tx_drop``.
+counted by ``evt_tx_drop``. A frame cut when only its own empty separator is
+left to send reaches the far end whole, and is still counted by
+``evt_tx_drop``.
 
 Top ``loden_lsw``
 -----------------
@@ -761,7 +781,8 @@ The AHB-Lite slave takes 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. Any other size or alignment gets an ERROR response. ``ahb_hburst``
 and ``ahb_hprot`` are not used, and a burst is served as single transfers. A
 transfer is taken when ``ahb_htrans[1]`` is set, so NONSEQ and SEQ are alike.
-Unmapped addresses read 0 and ignore writes with OKAY.
+Bits outside a register's fields read 0. Unmapped addresses read 0, and writes
+to them and to RO registers are ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +816,7 @@ Unmapped addresses read 0 and ignore writes with OKAY.
      - PORT_STATUS[p]
      - RO
      - 0
-     - bits 7 to 0 LOCK per lane, bit 8 ALIGNED
+     - bits 7 to 0 LOCK of every lane, active or not, bit 8 ALIGNED
    * - 0x100 + 0x20*p + 4*k
      - counter k of port p
      - RW
@@ -805,6 +826,8 @@ Unmapped addresses read 0 and ignore writes with OKAY.
 * ROUTE, PORT_CFG and STATUS are ``hclk`` registers and complete without wait
   states. Their values reach the core within 16 core cycles after the data phase
   of the write, and within 32 core cycles after a core reset ends.
+* A write that sets ENABLE and a new LANES to a disabled port uses the new
+  count.
 * STATUS.CORE_READY rises within five ``hclk`` cycles after ``core_rst_n``
   rises, and falls within three ``hclk`` cycles after it falls.
 * PORT_STATUS reads the partition's ``stat_lock`` and ``stat_aligned`` through
@@ -815,7 +838,8 @@ Unmapped addresses read 0 and ignore writes with OKAY.
   ``evt_tx_drop`` and the spine's discards of unrouted frames from that input
   (so DROPS can rise by up to three in a cycle).
 * A counter access is carried to the core clock by a request and acknowledge
-  handshake, with ``ahb_hreadyout`` low until the answer returns. A read
+  handshake, with ``ahb_hreadyout`` low until the answer returns (four or five
+  wait states). A read
   returns the count at the moment the core takes the request. A write sets the
   counter to the written value. An event in the core cycle in which the write is
   applied is lost, and later events add to the written value.
