@@ -58,9 +58,9 @@ reason = "the lane reset pin asserts its synchronizer asynchronously"
 [[crossing]]
 scheme = "other"
 from = ["lane_rst_n"]
-to = ["u_lane_to_core.stage1*", "u_tx_fifo.*", "u_rx_fifo.*", "u_lane_side.*", "link_up_held", "u_core_to_lane.stage1", "u_core_to_lane.stage2"]
+to = ["u_lane_to_core.stage1*", "u_tx_fifo.*", "u_rx_fifo.*", "u_lane_side.*", "link_up_*", "u_core_to_lane.stage1", "u_core_to_lane.stage2"]
 modes = ["func"]
-reason = "the lane reset's assertion through its synchronizer's asynchronous clear: into the core's ready-bit synchronizer, onto the lane side, its core-to-lane synchronizers and the link register, and onto the lane-side pointers and pointer synchronizers of both row FIFOs, which the synchronized reset clears; the release is synchronous"
+reason = "the lane reset's assertion through its synchronizer's asynchronous clear: into the core's ready-bit synchronizer, onto the lane side, its core-to-lane synchronizers and the link registers, and onto the lane-side pointers and pointer synchronizers of both row FIFOs, which the synchronized reset clears; the release is synchronous"
 
 [[crossing]]
 scheme = "reset"
