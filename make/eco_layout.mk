@@ -21,6 +21,11 @@ eco_results = $(ECO_LAYOUT_DIR)/$(1)/results/asap7/$(1)/base
 ECO_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT,$(wildcard $(LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_*))) \
 	$(MACRO_LIBS)
 
+# The top's new gates drive more than synthesis sized them for, and its first round failed
+# the electrical check on their slew; the partition's new nets passed it unrepaired.
+ECO_REPAIR_lsw_port := 0
+ECO_REPAIR_loden_lsw := 1
+
 orfs_eco = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(ECO_LAYOUT_DIR)/$(1) \
@@ -64,7 +69,7 @@ eco-layout-$(1): $(ECO_LAYOUT_SRC)/patched
 	cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/eco_start.sdc
 	cp $(call results,$(1))/1_2_yosys.sdc $(call eco_results,$(1))/5_route.sdc
 	$(call orfs_eco,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
-	  ECO_EDITS=$(ECO_LAYOUT_DIR)/$(1)/eco_edits.tcl > $(ECO_LAYOUT_DIR)/$(1)/eco_layout.log 2>&1 \
+	  ECO_EDITS=$(ECO_LAYOUT_DIR)/$(1)/eco_edits.tcl ECO_REPAIR=$(ECO_REPAIR_$(1)) > $(ECO_LAYOUT_DIR)/$(1)/eco_layout.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT_DIR)/$(1)/eco_layout.log; exit 1)
 	$(call orfs_eco,$(1)) do-finish > $(ECO_LAYOUT_DIR)/$(1)/eco_finish.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT_DIR)/$(1)/eco_finish.log; exit 1)
@@ -87,3 +92,11 @@ eco-reset-paths:
 	LIBERTY_FILES="$(CORNER_FILES_SS) $(MACRO_LIBS) $(ECO_PORT_VIEWS)/lsw_port_slow.lib" \
 	  DATABASE=$(call eco_results,loden_lsw)/6_final.odb LEVEL_SDC=$(ROOT)/constraints/loden_lsw.sdc \
 	  $(OPENROAD_EXE) -threads 2 -exit $(ROOT)/flow/scripts/reset_output_paths.tcl
+
+# SIGN-OFF
+# Both levels after the ECO, one whole run at a time; the top's levels check reads the
+# partition's report in its own folder.
+.PHONY: eco-signoff
+eco-signoff: eco-signoff-src
+	signoff run signoff/lsw_port_eco.toml -j $(SIGNOFF_THREADS_lsw_port) --record --out build/eco-signoff/lsw_port
+	signoff run signoff/loden_lsw_eco.toml -j $(SIGNOFF_THREADS_loden_lsw) --record --out build/eco-signoff/loden_lsw
