@@ -74,6 +74,36 @@ released RTL at any phase that the pins can produce, and each fails on a
 deliberate fault in a copy of the RTL. No ECO was made, since no run shows a
 fault, and the known weaknesses below say what each run showed.
 
+ECO 1 on release 1.1
+--------------------
+
+Four faults in the RTL of release 1.1 are mended at once, as RTL patches under
+``eco/`` applied to a copy of the frozen RTL and as scripted edits of the
+released routed databases, which give the layouts P9 (``lsw_port``, from P8)
+and T12 (``loden_lsw``, from T11). ``runs/k_eco_1_1.rst`` gives each fault's
+cause and runs.
+
+* ``WORD_BITS`` now reaches the partitions (``eco/0003``), and the interface
+  specification allows 256 bits alone, the only width at which its rules hold.
+* The link level crossed to the core falls one lane cycle after the lane
+  side's, and the core sees the link down only once the receive row FIFO has
+  been empty for a cycle, so a frame whose separator arrives as
+  ``phy_rx_ready`` falls is forwarded (``eco/0004``).
+* A core reset alone keeps every port's lane count, so links at one, two or
+  four lanes stay up through it (``eco/0005``).
+* ``ahb_hreadyout`` and ``ahb_hresp`` take the bus reset at an ``hclk`` edge,
+  and an ERROR whose first cycle was given keeps its second (``eco/0006``).
+  No timing path runs from a reset pin to an output port any more
+  (``make eco-reset-paths``).
+* Each fault has a bench run that fails on the released RTL and passes on the
+  mended one (``make -j4 eco-run``); the sign-off configurations of the ECO
+  (``signoff/LEVEL_eco.toml``) list them as extra runs.
+
+The layouts are made by ``make eco-layout`` and signed off with
+``signoff run signoff/LEVEL_eco.toml``. These steps are not part of CI or of
+``make signoff``, which still build and sign off the released RTL. The hand-off
+views of ``make handoff`` are those of P8 and T11.
+
 Release 1.0
 -----------
 
@@ -187,11 +217,16 @@ Design
   reach that cycle from the pins: the first row after the return reaches the
   reframer at least 3 core cycles after the rise, through the row FIFO's
   synchronizers (``link_return`` in ``make eco-run``, 160 trials, every phase
-  from 3 to 19 cycles but 9 and 16, ``runs/i_receive_probes.rst``). The branch
-  is a latent hazard for a faster core clock, not a fault at the specified
-  clocks.
-* Widths below ``WORD_BITS`` = 256 do not reach line rate (a 128-bit word carries
-  172.8 Gb/s), so the parameter is only useful at 256.
+  from 3 to 19 cycles but 9 and 16, ``runs/i_receive_probes.rst``, measured
+  on the RTL of release 1.1, whose rise of the link level the ECO keeps). The
+  branch is a latent hazard for a faster core clock, not a fault at the
+  specified clocks.
+* ``WORD_BITS`` is allowed at 256 alone. At 128 bits an eight-lane row is read
+  in four windows of two lanes while a row arrives every 3.456 core cycles, the
+  ingress FIFO's marks assume a longest frame of 64 words, and the window rule
+  differs from the specification's; no other width was tried.
+* The flops that the ECO adds (two in each partition, three in the spine) are
+  on no scan chain.
 * The row FIFOs hold their rows in flops without clock gates of their own, so
   each row bit holds through a multiplexer (about 4,200 hold multiplexers in
   each FIFO).
@@ -235,6 +270,15 @@ Verification
   remain, and XON follows within its bound. It is taken off this list. The
   row-FIFO term of the marks cannot be raised in that run, since the row level
   is held at 0 in reset and never exceeds one row at the specified clocks.
+* The ECO's runs have limits of their own. ``bus_reset_edge`` allows 1 ps
+  between a change of ``ahb_hreadyout`` or ``ahb_hresp`` and an ``hclk`` rise,
+  which holds only in zero-delay simulation. ``core_reset_lanes`` reads
+  PORT_STATUS every 60 to 80 ns, so a shorter loss of alignment would be seen
+  only by its per-cycle check of NR in the idles, and its drop counts are
+  bounds, not a count for each frame. ``separator_ready`` needs a far end that
+  sends no clock-compensation rows during the run. The 128-bit ``word_bits``
+  run stands only in ``make eco-run``, since the sign-off command builds the
+  default width.
 * The row-FIFO term of the XOFF marks (``row_level`` at ``ROW_MARK``) is not
   reached at the specified clocks, since the receive row FIFO never held more
   than one row in any partition run.

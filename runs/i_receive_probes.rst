@@ -12,13 +12,15 @@ over every core cycle in which it can fall, uses internal signals only to place
 and measure that phase, and judges at the partition's pins. Both pass on the
 released RTL, and each fails on a deliberate fault.
 
-The runs are kept as patches to the partition bench under ``eco/``, so the
+The runs are kept as patches to the partition bench under ``eco/`` (``0001``
+and ``0002``, with the far-end model's bonding rows in ``0000``), so the
 signed-off bench stays as it is. ``make -j4 eco-run`` copies ``rtl/`` and
-``tb/`` into ``ECO_DIR/src`` (``build/eco`` by default), applies the bench
-patches and then any RTL patches named in ``ECO_RTL_PATCHES``, compiles the
-bench with the sign-off command's Verilator options and runs ``link_return`` and
-``xoff_reset`` for seeds 1 to 4. The target fails unless every run ends in
-``BENCH PASS`` with no error line. It takes 54 s, almost all of it the compile.
+``tb/``, applies the bench patches and then the RTL patches, compiles the
+benches with the sign-off command's Verilator options and runs these two and
+the runs of the ECO on release 1.1 (``runs/k_eco_1_1.rst``) for seeds 1 to 4;
+``ECO_RTL=released`` leaves the RTL patches out. The target fails unless every
+run ends in ``BENCH PASS`` with no error line. The figures below were measured
+on the released RTL, when the target held these two runs alone and took 54 s.
 
 A failed trial is reported as an error line that names the trial and its phase,
 and the run goes on to the next trial. The simulator stops at its first

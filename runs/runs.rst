@@ -463,3 +463,36 @@ named in the last column.
      - 33,719 (synthesis)
      - 9,971
      - ``j_release_1_1.rst``
+   * - P9
+     - ``lsw_port``
+     - ECO 1 on P8 (5 cells added, 1 removed, 14 nets routed again)
+     - +16.46
+     - 0
+     - +15.94
+     - n/a
+     - 0
+     - 86,973 (P8's, 5 added, 1 removed)
+     - n/a
+     - ``k_eco_1_1.rst``
+   * - T12
+     - ``loden_lsw``
+     - ECO 1 on T11, P9 views (89 cells added, 90 removed, 300 nets routed again)
+     - +35.76
+     - 0
+     - +21.24
+     - n/a
+     - 0
+     - 100,820 (T11's, 89 added, 90 removed)
+     - n/a
+     - ``k_eco_1_1.rst``
+   * - S21
+     - ``lsw_port``
+     - whole sign-off of P9 after ECO 1, PASS (29 checks)
+     - +23.9
+     - n/a
+     - +16.3
+     - n/a
+     - 0 (drc)
+     - 65,989 (synthesis)
+     - 14,635
+     - ``k_eco_1_1.rst``

@@ -26,16 +26,16 @@ lsw_port,bench_nfc_rx_latency_ns,11.14
 lsw_port,bench_nfc_tx_stop_ns,12.8
 lsw_port,bench_port_gbps,197.84
 lsw_port,bench_port_rx_gbps,198.25
-lsw_port,cell_area_um2,14634.6
+lsw_port,cell_area_um2,14635.4
 lsw_port,core_area_um2,21298.5
 lsw_port,die_area_um2,21947
-lsw_port,excepted_endpoints,38462
+lsw_port,excepted_endpoints,38468
 lsw_port,exceptions,15
-lsw_port,hold_slack_ns,0.015654
+lsw_port,hold_slack_ns,0.016273
 lsw_port,max_delays_ns,13.3
 lsw_port,period_ns,0.7407
-lsw_port,power_mw,91.8107
-lsw_port,setup_slack_ns,0.040467
-lsw_port,synth_cells,65211
-lsw_port,timed_endpoints,90726
-lsw_port,wire_length_um,673075
+lsw_port,power_mw,91.8138
+lsw_port,setup_slack_ns,0.023927
+lsw_port,synth_cells,65989
+lsw_port,timed_endpoints,90730
+lsw_port,wire_length_um,673307

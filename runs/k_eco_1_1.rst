@@ -1,0 +1,187 @@
+ECO 1 on release 1.1: word width, link loss, lane count, bus reset
+=================================================================
+
+Four faults were found in the RTL of release 1.1, three of them at the top's
+pins and one a timing hazard. The RTL is frozen, so all four are mended at once
+as one ECO: RTL and bench patches under ``eco/`` applied to a copy, and edits
+scripted on the released routed databases P8 and T11, which gives the layouts
+P9 and T12.
+
+Faults and mends
+----------------
+
+WORD_BITS at the partitions (``eco/0003``)
+  The top instantiated the eight partitions without passing ``WORD_BITS``, so
+  at 128 bits the upper half of every word and of every length was cut at the
+  partition pins. The top now passes it. At 256 bits this changes no gate. With
+  the parameter passed, 128 bits still breaks the specification (an eight-lane
+  row is read in four windows of two lanes while it arrives every 3.456 core
+  cycles, and the ingress FIFO's marks assume a longest frame of 64 words), so
+  the interface specification now allows 256 bits alone.
+
+A separator at the loss of link (``eco/0004``)
+  The row holding the last separator before a loss of lock is written in the
+  last aligned lane cycle, and the lane side's link level falls at the same lane
+  edge as the row FIFO's write pointer moves. The two crossed in synchronizers
+  of their own, so the reframer could see the link down before the row, and cut
+  a frame that had ended. The level that crosses now falls one lane cycle after
+  the lane side's (it rises at once, as before), and the core sees the link
+  down only once the receive row FIFO has been empty for a cycle, so rows that
+  the reframer is still behind on are taken first.
+
+Lane count in a core reset (``eco/0005``)
+  The core's copy of the configuration returned to eight lanes during a core
+  reset, and each partition copies its lane count while disabled, so ports at
+  one, two or four lanes sent on all eight and lost their links. The copy now
+  keeps the lane counts through a core reset alone. A second synchronizer of
+  ``hclk``'s ready bit, which a core reset does not clear, tells a fabric reset
+  from a core reset.
+
+The bus outputs in a fabric reset (``eco/0006``)
+  ``ahb_hreadyout`` and ``ahb_hresp`` took the synchronized bus reset, which
+  the pin clears asynchronously, so they could change between ``hclk`` edges,
+  and an ERROR could end after its first cycle. The response now takes the
+  reset from a register at the next edge, and an ERROR whose first cycle was
+  given keeps its second. ``make eco-reset-paths`` finds two timing paths from
+  ``hresetn`` to output ports on T11 (``ahb_hreadyout``, ``ahb_hresp``) and
+  none on T12. The top's crossing entry for the reset pins now names its
+  endpoints.
+
+The first form of the link mend ORed the FIFO's empty flag into the link level
+without a register. It passed the bench runs, but the partition's flow setup
+slack fell from +34.39 to -118.91 ps, because the link level feeds the
+reframer's deepest paths. Registering the flag alone kept timing but failed the
+separator run at phase 0, which showed that the pointer and the level change at
+the same lane edge; the lane-side register closed that.
+
+Bench runs
+----------
+
+Each fault has a run, kept as a bench patch (``eco/0007`` to ``eco/0010``, with
+the far-end model's bonding rows in ``eco/0000``). ``make -j4 eco-run`` builds
+both benches and the top at 128 bits, and runs every ECO run for seeds 1 to 4;
+``ECO_RTL=released`` applies the bench patches alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - released RTL
+     - mended RTL
+   * - ``word_bits`` at 128 bits
+     - top, built at 128
+     - fails 4 of 4: 73 of 88 frames wrong (bytes 16 to 31 of a 32-byte frame zero)
+     - 4 of 4 pass
+   * - ``word_bits`` at 256 bits
+     - top
+     - 4 of 4 pass
+     - 4 of 4 pass
+   * - ``separator_ready``
+     - partition
+     - fails 4 of 4: at phase 0 the frame is not forwarded and counted as a drop
+     - 4 of 4 pass (18 trials each, phases -4 to +4, and the first frame after the return)
+   * - ``core_reset_lanes``
+     - top
+     - fails 4 of 4: 134 to 138 failed checks (NR in idles, blocks beyond the lane count, links down)
+     - 4 of 4 pass
+   * - ``bus_reset_edge``
+     - top
+     - fails 4 of 4: 30 failed checks (outputs changing between edges, an ERROR ended after one cycle, a counter access at reset exit answered ERROR)
+     - 4 of 4 pass (18 trials each)
+   * - ``link_return``, ``xoff_reset``
+     - partition
+     - 4 of 4 pass
+     - 4 of 4 pass
+
+Lines from the released runs::
+
+   CHECK FAIL 4099.6 ns: word_bits frame of 32 bytes from port 4 to port 0: byte 16 is 00, expected da
+   CHECK FAIL 3098.8 ns: separator_ready trial 4 (150 bytes, phy_rx_ready low from phase 0, 1 idle rows after the bonding row): frame not forwarded
+   ... port 0 sends idles with NR on lane 0
+   CHECK FAIL 319.5 ns: bus_reset trial 0 (first wait state of a counter read, hresetn falls 0.70 ns after the hclk rise): ahb_hreadyout or ahb_hresp changed at 316.863 ns, 0.700 ns after the hclk rise
+
+The sign-off command allows twelve runs a bench and builds only the default
+width, so the ECO's sign-off lists ``separator_ready``, ``word_bits``,
+``core_reset_lanes`` and ``bus_reset_edge`` as extra runs, and the 128-bit run
+stands only in ``make eco-run``. ``link_return`` and ``xoff_reset`` read signals
+inside the design, so they stay out of the sign-off copy
+(``make eco-signoff-src``).
+
+Edits on the released layouts
+-----------------------------
+
+``make eco-layout`` synthesizes the mended RTL as the flow does, finds the nets to
+change in the released netlists by their logic function
+(``scripts/eco_patch.py``), and compares the edited netlist with the new
+synthesis at every register's next state, every macro input and every output
+over 8 x 64 random states. The edits are then applied to the released
+``5_2_route.odb``, the new cells are legalized with every other cell locked, the
+changed nets are routed again, and the flow's finishing steps write the final
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - endpoints differing before / after the edits
+     - cells added
+     - cells removed
+     - nets routed again
+     - router violations
+     - flow setup / hold
+   * - ``lsw_port`` (P9 from P8)
+     - 49 / 0
+     - 5
+     - 1
+     - 14
+     - 0
+     - +16.46 ps / +15.94 ps (P8 +34.39 / +15.93)
+   * - ``loden_lsw`` (T12 from T11)
+     - 32 / 0
+     - 89 (65 and 24 repair buffers)
+     - 90
+     - 300
+     - 0
+     - +35.76 ps / +21.24 ps (T11 +16.72 / +9.45)
+
+The copied gates keep the drive that synthesis gave them, and some released nets
+that they use carry more pins after the edits. On the first top round (65 cells,
+no repair) the sign-off command's electrical check failed on 11 pins at SS, up to
+0.7055 ns of slew against 0.32 ns at ``eco_cone_3/B``, on a released net that
+the edits loaded, while slack passed. The top's round now runs
+``repair_design`` with every released cell held, and every released net but the
+edited ones. It found 10 slew, 2 capacitance and 11 long-wire faults and inserted
+24 buffers in 12 nets, and electrical then passed 13 of 13. Holding only the
+cells had let it buffer released nets far from the ECO. The partition's round
+skips the repair: its new nets passed electrical without it, and with it one
+edited net got a buffer for margin only. The committed scripts give P9's DEF
+byte for byte.
+
+Sign-off
+--------
+
+S21: ``signoff run signoff/lsw_port_eco.toml -j 4 --record --out
+build/eco-signoff/lsw_port`` on P9, at commit ``90b184e``.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 290 s
+   PASS  crossings    8 of 8 items passed, 452 s
+   PASS  electrical   13 of 13 items passed, 869 s
+   PASS  slack        42 of 42 items passed, 873 s
+   PASS  bench        16 of 16 items passed, 1762 s
+   PASS  gatesim      24 of 24 items passed, 2729 s
+   PASS  mutants      2 of 2 items passed, 2971 s
+   SIGNOFF PASS lsw_port: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +23.9 ps at SS (``rows_held`` to ``u_rx_core.u_reframer.drops[1]``, the
+ECO's registered FIFO state through the link gate; S17 +40.5 ps), hold +16.3
+ps, IR drop 0.413% on VDD and 0.391% on VSS, clock pin slew 28.1 ps, payload
+197.84 Gb/s, coverage 99.2% of lines and 97.8% of branches, mutants 27 of 30
+and 18 of 20 controls with the survivors of S17 (14, 18, 26; 94, 111). The
+frozen check found no released cell moved and no change but the one removed
+inverter. Two earlier starts stopped: the first on ``design:bench/inside``,
+because the sign-off copy then held the two internal probes of ``eco/0001`` and
+``eco/0002``, the second on one unlisted crossing, ``lane_rst_n`` to the new
+``link_up_last``, which the lane reset's entry now names.
