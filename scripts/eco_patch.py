@@ -380,6 +380,12 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
+def db_name(name):
+    """A new instance name as the database keeps names from the netlist, with its brackets
+    escaped; an unescaped one reaches the DEF as a bus index and matches no parasitics."""
+    return tcl_name(name.replace("[", "\\[").replace("]", "\\]"))
+
+
 def write_script(path, edits, places):
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set touched {}", "set location [dict create]", ""]
     for name, reference in sorted(places.items()):
@@ -398,7 +404,7 @@ def write_script(path, edits, places):
             if name not in places:
                 raise SystemExit(f"eco: {name} has no place")
             lines += [f"set master [$db findMaster {cell}]",
-                      f"set inst [odb::dbInst_create $block $master {tcl_name(name)}]",
+                      f"set inst [odb::dbInst_create $block $master {db_name(name)}]",
                       f"$inst setLocation {{*}}[dict get $location {tcl_name(name)}]",
                       "$inst setPlacementStatus PLACED"]
             for pin, net in pins.items():
@@ -414,7 +420,7 @@ def write_script(path, edits, places):
                       f"if {{$net eq \"NULL\"}} {{ set net [odb::dbNet_create $block {tcl_name(net)}] }}",
                       "$iterm connect $net", f"lappend touched {tcl_name(net)}" + (f" {tcl_name(old)}" if old else ""), ""]
         elif edit[0] == "rename":
-            lines += [f"[$block findInst {tcl_name(edit[1])}] rename {tcl_name(edit[2])}", ""]
+            lines += [f"[$block findInst {tcl_name(edit[1])}] rename {db_name(edit[2])}", ""]
     lines.append("set ::eco_touched [lsort -unique $touched]")
     Path(path).write_text("\n".join(lines) + "\n")
 
