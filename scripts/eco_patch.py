@@ -16,7 +16,7 @@ from netlist_logic import Library, Netlist  # noqa: E402
 WIDTH = 64
 MASK = (1 << WIDTH) - 1
 SKIPPED_PINS = {"SE", "SI", "CLK"}
-HELD = {("port", "scan_en"), ("port", "scan_mode")}  # functional mode, as the equivalence check holds them
+HELD = {("port", "scan_en")}  # held as the sign-off configuration holds it for the equivalence check
 
 
 def base(name):
@@ -228,21 +228,31 @@ def edit_by_cones(model, synthesized, places):
     seeds = tuple(range(1, 13))
     target_values = [model.values(seed) for seed in seeds]
     source_values = [synthesized.values(seed) for seed in seeds]
+    # Only register, macro and input-port nets of the layout are reused: a net of its logic
+    # that matches by random signature can still differ where the random states never go
+    # (a first top round that reused them failed the sign-off equivalence check).
+    def reusable(net):
+        name, _ = target.driver[net]
+        cell, pins = target.instances[name]
+        return target.is_leaf_cell(cell) or (cell.startswith("BUF") and pins.get("A") in target.ports)
+
     index, key_of = {}, {}
     for net in target.driver:
         key_of[net] = tuple(values.get(net, 0) for values in target_values)
-        index.setdefault(key_of[net], net)
+        if reusable(net):
+            index.setdefault(key_of[net], net)
     signature = lambda net: tuple(values.get(net, 0) for values in source_values)
 
-    def lively(key):
-        """Enough ones and zeros that a matching net is the same function, not a chance match."""
-        ones = sum(bin(value).count("1") for value in key)
-        return 32 <= ones <= len(key) * WIDTH - 32
+    copied, inverters = {}, {}
 
     def copy(net, anchor):
+        if net in copied:
+            return copied[net]
         key = signature(net)
-        if key in index and (lively(key) or index[key].startswith("eco_")):
+        if key in index:
             return index[key]
+        if net not in source.driver and net in target.ports:
+            return net
         name, pin = source.driver[net]
         cell, pins = source.instances[name]
         if source.is_leaf_cell(cell):
@@ -252,7 +262,7 @@ def edit_by_cones(model, synthesized, places):
         instance, output = f"eco_cone_{counter[0]}", f"eco_cone_{counter[0]}_y"
         model.add(instance, cell, {**inputs, pin: output})
         places[instance] = anchor
-        index[key], key_of[output] = output, key
+        copied[net] = output
         return output
 
     def enable_of(netlist, values_list, clock):
@@ -289,18 +299,17 @@ def edit_by_cones(model, synthesized, places):
                 members.setdefault(target_gates[0], set()).add(name)
 
     def inverted(net, anchor):
-        key = tuple(~value & MASK for value in key_of[net])
-        if key in index:
-            return index[key]
+        if net in inverters:
+            return inverters[net]
         counter[0] += 1
         instance, output = f"eco_cone_{counter[0]}", f"eco_cone_{counter[0]}_y"
         model.add(instance, "INVx1_ASAP7_75t_R", {"A": net, "Y": output})
         places[instance] = anchor
-        index[key], key_of[output] = output, key
+        inverters[net] = output
         return output
 
     # registers whose next state differs, then new registers, then outputs
-    differing, _ = compare(model, synthesized, seeds[:4])
+    differing, _ = compare(model, synthesized, seeds)
     chosen = {name for name, (cell, pins) in source.instances.items()
               if "QN" in pins and "D" in pins and ((base(name), "next") in differing or name in added)}
     for name in sorted(chosen):
@@ -432,7 +441,7 @@ def main():
     parser.add_argument("--synth", required=True, help="the netlist synthesized from the mended RTL")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--script", required=True, help="odb edits, written for the layout tool")
-    parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--seeds", type=int, default=16)
     arguments = parser.parse_args()
 
     library = Library(arguments.lib)
