@@ -99,8 +99,11 @@ cause and runs.
   mended one (``make -j4 eco-run``); the sign-off configurations of the ECO
   (``signoff/LEVEL_eco.toml``) list them as extra runs.
 
-The layouts are made by ``make eco-layout`` and signed off with
-``signoff run signoff/LEVEL_eco.toml``. These steps are not part of CI or of
+The layouts are made by ``make eco-layout`` and signed off by ``make eco-signoff``
+(``signoff/LEVEL_eco.toml``). The partition's ECO and its sign-off S21 ran at
+commit ``90b184e`` and the top's, with S22, at ``08e794f``; the later scripts
+copy the partition's changed cone whole, so P9 is made with those of
+``90b184e``. These steps are not part of CI or of
 ``make signoff``, which still build and sign off the released RTL. The hand-off
 views of ``make handoff`` are those of P8 and T11.
 

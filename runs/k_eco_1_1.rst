@@ -114,16 +114,24 @@ Edits on the released layouts
 ``make eco-layout`` synthesizes the mended RTL as the flow does, finds the nets to
 change in the released netlists by their logic function
 (``scripts/eco_patch.py``), and compares the edited netlist with the new
-synthesis at every register's next state, every macro input and every output
-over 8 x 64 random states. The edits are then applied to the released
-``5_2_route.odb``, the new cells are legalized with every other cell locked, the
-changed nets are routed again, and the flow's finishing steps write the final
-views.
+synthesis at every register's next state (through its clock gates), every macro
+input and every output over random states. The edits are then applied to the
+released ``5_2_route.odb``, the new cells are legalized with every other cell
+locked, the changed nets are routed again, and the flow's finishing steps write
+the final views.
+
+The partition's edit is written out: the new lane-side link register and its
+gate, the registered FIFO state, and a NAND in place of the inverter after the
+link synchronizer. At the top each register or output that differs takes the
+fan-in cone of the new synthesis, a clock gate whose registers now take another
+enable gets it, and gates left without loads are removed. The two levels were
+made by the scripts of different commits.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - scripts at
      - endpoints differing before / after the edits
      - cells added
      - cells removed
@@ -131,32 +139,47 @@ views.
      - router violations
      - flow setup / hold
    * - ``lsw_port`` (P9 from P8)
-     - 49 / 0
+     - ``90b184e``
+     - 49 / 0 (8 x 64 states, ``scan_mode`` held at 0)
      - 5
      - 1
      - 14
      - 0
      - +16.46 ps / +15.94 ps (P8 +34.39 / +15.93)
    * - ``loden_lsw`` (T12 from T11)
-     - 32 / 0
-     - 89 (65 and 24 repair buffers)
-     - 90
-     - 300
+     - ``08e794f``
+     - 30 / 0 (16 x 64 states)
+     - 173 (104 copied, 69 repair buffers)
+     - 158
+     - 439
      - 0
-     - +35.76 ps / +21.24 ps (T11 +16.72 / +9.45)
+     - +20.44 ps / +21.24 ps (T11 +16.72 / +9.45)
 
-The copied gates keep the drive that synthesis gave them, and some released nets
-that they use carry more pins after the edits. On the first top round (65 cells,
-no repair) the sign-off command's electrical check failed on 11 pins at SS, up to
-0.7055 ns of slew against 0.32 ns at ``eco_cone_3/B``, on a released net that
-the edits loaded, while slack passed. The top's round now runs
-``repair_design`` with every released cell held, and every released net but the
-edited ones. It found 10 slew, 2 capacitance and 11 long-wire faults and inserted
-24 buffers in 12 nets, and electrical then passed 13 of 13. Holding only the
-cells had let it buffer released nets far from the ECO. The partition's round
-skips the repair: its new nets passed electrical without it, and with it one
-edited net got a buffer for margin only. The committed scripts give P9's DEF
-byte for byte.
+The top took three rounds:
+
+* The first copied gates at the drive that synthesis gave them. The sign-off
+  command's electrical check failed on 11 pins at SS (0.7055 ns of slew against
+  0.32 ns at ``eco_cone_3/B``, on a released net that the edits loaded), while
+  slack passed. The top's round now runs ``repair_design`` with every released
+  cell held, and every released net but the edited ones. Holding only the cells
+  had let it buffer released nets far from the ECO. The partition's round skips
+  the repair: its new nets passed electrical without it.
+* The second renamed sixteen lane-count registers with their brackets
+  unescaped, so the sign-off command's parasitics named pins that its netlist
+  lacks, and power and ir stopped. Names now keep the database's escapes.
+* The second also failed equiv on ``u_spine.u_ahb_regs.state[1]`` and
+  ``state[2]``. The script's random states had held ``scan_mode`` at 0, which the
+  sign-off configuration does not, and it reused layout nets of logic whose
+  random signatures matched while their functions differ in rare states. With
+  ``scan_mode`` free its own comparison found the same two registers. Cones now
+  reuse only register, macro and input-port nets, so each is a structural copy
+  of the synthesized one.
+
+The scripts at ``08e794f`` give the partition another edit than P9's (the link
+register's input cone copied whole, 23 cells), so P9 is rebuilt from the
+scripts of ``90b184e``, where the partition's round with repair off reproduces
+P9's DEF byte for byte. The random comparison is not a proof; the sign-off
+command's equiv and rtl checks are.
 
 Sign-off
 --------

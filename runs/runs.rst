@@ -476,13 +476,13 @@ named in the last column.
      - ``k_eco_1_1.rst``
    * - T12
      - ``loden_lsw``
-     - ECO 1 on T11, P9 views (89 cells added, 90 removed, 300 nets routed again)
-     - +35.76
+     - ECO 1 on T11, P9 views (173 cells added, 158 removed, 439 nets routed again)
+     - +20.44
      - 0
      - +21.24
      - n/a
      - 0
-     - 100,820 (T11's, 89 added, 90 removed)
+     - 100,836 (T11's, 173 added, 158 removed)
      - n/a
      - ``k_eco_1_1.rst``
    * - S21
