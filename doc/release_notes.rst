@@ -99,6 +99,12 @@ cause and runs.
   mended one (``make -j4 eco-run``); the sign-off configurations of the ECO
   (``signoff/LEVEL_eco.toml``) list them as extra runs.
 
+S21 signs off P9 (SIGNOFF PASS, 29 checks). S22 on T12 passes 29 checks and fails
+mutants, 25 of 30 against 85%: the new survivor 19 inverts the reset value of the
+ECO's lane-side link register, and the run drafted to catch it
+(``eco/draft``) still has a bench fault, so the top after the ECO is not signed
+off.
+
 The layouts are made by ``make eco-layout`` and signed off by ``make eco-signoff``
 (``signoff/LEVEL_eco.toml``). The partition's ECO and its sign-off S21 ran at
 commit ``90b184e`` and the top's, with S22, at ``08e794f``; the later scripts

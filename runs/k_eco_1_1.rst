@@ -208,3 +208,39 @@ inverter. Two earlier starts stopped: the first on ``design:bench/inside``,
 because the sign-off copy then held the two internal probes of ``eco/0001`` and
 ``eco/0002``, the second on one unlisted crossing, ``lane_rst_n`` to the new
 ``link_up_last``, which the lane reset's entry now names.
+
+S22: ``signoff run signoff/loden_lsw_eco.toml -j 8 --record --out
+build/eco-signoff/loden_lsw`` on T12, at commit ``08e794f``, its levels check
+reading S21.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 295 s
+   PASS  frozen       5 of 5 items passed, 332 s
+   FAIL  mutants      1 of 2 items passed, 3410 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           survivor 19 (all): lsw_port.v:87: the value after 'if (lane_reset) begin' inverted, in the logic of u_port5.link_up_last
+   PASS  sdc          29 of 29 items passed, 4558 s
+   PASS  drc          3 of 3 items passed, 5498 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL loden_lsw (not signed off): 29 passed; failed: mutants
+
+Setup +11.4 ps (``u_spine.u_core_reset.stage2_n`` to an input station's
+descriptor; S18 +21.2 ps), hold +10.1 ps, IR drop 2.17% on VDD and 2.01% on
+VSS, clock pin slew 35.6 ps, payload 197.53 Gb/s, coverage 99.3% of lines and
+98.4% of branches, 24 of 24 gate-level runs, equivalence of all 10,053
+registers and 4,322 outputs with the mended RTL's synthesis, controls 17 of 20.
+The top after the ECO is therefore not signed off.
+
+Survivors 4, 13, 15 and 22 are S18's. Survivor 19 sets the ECO's lane-side link
+register to 1 in a lane reset, so the crossed link level is high for one lane
+cycle after the reset ends, while the link is down. A draft top run,
+``eco/draft/0011-bench-lane-reset-link-run.patch`` (``+test=lane_reset_link``),
+lane-resets every port in turn with frames waiting for it and fails any data
+or separator block sent before the port's idles lose NR. With the mutant as an
+RTL patch it fails on seeds 1 to 4 (a data block on lane 0 ten rows after the
+release, in 1 to 3 of 8 trials a seed). On the mended RTL it passes seeds 1, 2
+and 4 and fails seed 3 on its own TX_FRAMES check (200 counted, 199 received at
+the far end, which may lose a frame sent before it has bonded again), a bench
+fault. It is not applied by ``make eco-run`` or the sign-off copy until that
+check is mended, and the other top runs were not run with it.

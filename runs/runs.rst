@@ -496,3 +496,14 @@ named in the last column.
      - 65,989 (synthesis)
      - 14,635
      - ``k_eco_1_1.rst``
+   * - S22
+     - ``loden_lsw``
+     - whole sign-off of T12 after ECO 1, levels reading S21, FAIL (29 passed; mutants 25 of 30)
+     - +11.4
+     - n/a
+     - +10.1
+     - n/a
+     - 0 (drc)
+     - 33,764 (synthesis)
+     - 9,972
+     - ``k_eco_1_1.rst``

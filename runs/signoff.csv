@@ -4,19 +4,19 @@ loden_lsw,bench_busy_start_ns,869.6
 loden_lsw,bench_idle_end_ns,3403.5
 loden_lsw,bench_idle_start_ns,3003.5
 loden_lsw,bench_port_gbps,197.53
-loden_lsw,cell_area_um2,9971.25
+loden_lsw,cell_area_um2,9972.08
 loden_lsw,core_area_um2,275301
 loden_lsw,die_area_um2,277766
-loden_lsw,excepted_endpoints,15742
+loden_lsw,excepted_endpoints,15658
 loden_lsw,exceptions,20
 loden_lsw,hold_slack_ns,0.010077
 loden_lsw,max_delays_ns,16.633
 loden_lsw,period_ns,0.7407
-loden_lsw,power_mw,757.324
-loden_lsw,setup_slack_ns,0.021199
-loden_lsw,synth_cells,33719
-loden_lsw,timed_endpoints,62266
-loden_lsw,wire_length_um,1.48377e+06
+loden_lsw,power_mw,757.356
+loden_lsw,setup_slack_ns,0.011399
+loden_lsw,synth_cells,33764
+loden_lsw,timed_endpoints,62272
+loden_lsw,wire_length_um,1.48733e+06
 lsw_port,bench_busy_end_ns,3124.7
 lsw_port,bench_busy_start_ns,395.5
 lsw_port,bench_cycles,3685

@@ -13,69 +13,79 @@ macros.
 
 ## Status
 
-This is release 1.1 (`VERSION`): commit `a1aee68`, with its hand-off manifest in `632cc39` and its run records in the commits after it. Continuous integration passed 22 of 22 steps from a fresh clone with an empty home folder at `93eb1d4` in 1,519 s (and at `43589ff` before the review commit); only this sentence changed after it. Both levels are signed off on the layouts P8
-and T11, built from the RTL of commit `8b85bb2` and the benches of `3d2853a`
-and `78b3983`: the partition's whole run S17 and the top's S18 each gave
-SIGNOFF PASS, and the release bars S19 and S20 repeated them with every
-recorded figure held. Only SIGNOFF PASS from the sign-off command counts as
-signed off. The targets table gives the figures of these runs and layouts. The
-RTL and the testbenches are frozen; a change of function is made as an ECO
-patch on the released layout. The hand-off views, with plain SDC files that
-need no other file, are built by `make handoff` and listed in
-`doc/handoff_manifest.txt`.
+This is release 1.1 (`VERSION`) with ECO 1 on it. Release 1.1 is commit `a1aee68`, with its
+hand-off manifest in `632cc39`: the layouts P8 and T11, built from the RTL of commit `8b85bb2`,
+signed off by the whole runs S17 and S18 and the release bars S19 and S20. ECO 1 mends four
+faults of that RTL (`doc/release_notes.rst`, `runs/k_eco_1_1.rst`): the RTL and bench changes
+are patches under `eco/`, applied to a copy, since `rtl/` and `tb/` are frozen, and the layouts
+P9 and T12 are the released databases with scripted edits. The partition's ECO (`make
+eco-layout-lsw_port`) and its sign-off S21 ran at commit `90b184e`, and the top's (`make
+eco-layout-loden_lsw`, sign-off S22) at `08e794f`; the later scripts make another partition
+edit, so P9 is rebuilt from `90b184e`. S21 gave SIGNOFF PASS (29 checks). S22 gave SIGNOFF FAIL: 29 checks passed and mutants failed, 25 of 30 caught (83.3%, at least 85%). The new survivor 19 inverts the reset value of the ECO's own lane-side link register, so the top after the ECO is not signed off. A run that catches that mutant at the pins is drafted in `eco/draft`; it still fails one seed on the mended RTL and is not yet part of the benches. Only SIGNOFF PASS from the sign-off command
+counts as signed off. The targets table gives the figures of these runs and layouts.
 
-Open at this release (details and the known weaknesses in
-`doc/release_notes.rst`):
+`make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
+and layouts (P8, T11), and the hand-off views are release 1.1's. Continuous integration passed
+22 of 22 steps from a fresh clone with an empty home folder at `d98000c` in 2,456 s; the
+commits after it change only the ECO's scripts and configurations, which CI does not run, and
+documents.
 
-- Global route overflows at both levels into the 25% of capacity held back for
-  detailed routing (P8 1,150 tracks, T11 1,399), which detailed routing clears
-  with 0 violations (`runs/d_routability.rst`).
-- Mutants that the benches do not catch and that no proof answers: partition
-  14, 18 and control 94; top 4, 13, 15, 22 and controls 100 and 105
-  (`runs/h_after_release.rst`).
-- The clean-clone `make -j3 signoff` of the release commit has not been run
-  (at `7ff1b22` it ended with status 0 in 7,454 s with every figure; the
-  release adds the hand-off SDC writer, the flat report's register skew, the
-  ECO bench patches and documents, and changes no layout input). The hand-off SDCs' shift
-  figures and the top's output setup at FF are not reconciled with sign-off's
-  (`runs/j_release_1_1.rst`).
+Open (details and the known weaknesses in `doc/release_notes.rst`):
 
-The two receive weaknesses that came from reading the RTL were given directed
-runs (`make -j4 eco-run`, `runs/i_receive_probes.rst`); neither fails on the
-released RTL, so no ECO was made.
+- S22 fails mutants: 25 of 30, with survivors 4, 13, 15, 19 and 22 (19 is new, in the ECO's
+  link register). `eco/draft/0011-bench-lane-reset-link-run.patch` catches 19 at the pins on
+  every seed, but its TX_FRAMES check fails seed 3 on the mended RTL (a bench fault), and it
+  is not in `make eco-run` or the sign-off configuration.
+
+- The hand-off views of P9 and T12 are not built, and the own checks that read the final
+  netlists (flat timing, scan shift, idle power, equivalence by `make eqcheck-LEVEL`) were not
+  run on them; the sign-off runs' equivalence and RTL checks stand for the last.
+- The flops that the ECO adds are on no scan chain.
+- `make eco-layout-lsw_port` at `08e794f` or later makes another partition edit than P9's (the
+  link register's input cone copied whole); P9 comes from the scripts of `90b184e`.
+- Global route overflows at both levels into the 25% of capacity held back for detailed
+  routing (P8 1,150 tracks, T11 1,399), which detailed routing clears with 0 violations
+  (`runs/d_routability.rst`).
+- Mutants that the benches do not catch and that no proof answers: partition 14, 18 and
+  control 94; top 4, 13, 15, 22 and controls 100 and 105 (`runs/h_after_release.rst`).
+- The clean-clone `make -j3 signoff` of the release commit has not been run (at `7ff1b22` it
+  ended with status 0 in 7,454 s), and the hand-off SDCs' shift figures and the top's output
+  setup at FF are not reconciled with sign-off's (`runs/j_release_1_1.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +40.5 ps, +15.7 ps | S17 |
-| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +21.2 ps, +10.1 ps | S18 |
-| setup and hold in the flow, SS and FF | >= 0 | partition +34.39 ps, +15.93 ps; top +16.72 ps, +9.45 ps | P8, T11 (`make flow-gate`) |
-| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +16.72 ps, hold +9.45 ps; across partition pins at least +23.83 ps and +44.00 ps | `make flat-timing` on P8 and T11 |
+| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +23.9 ps, +16.3 ps (register-file paths estimated: typical model, 10% derate) | S21 on P9 |
+| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +11.4 ps, +10.1 ps (register-file paths estimated: typical model, 10% derate) | S22 on T12 |
+| setup and hold in the flow, SS and FF | >= 0 | partition +16.46 ps, +15.94 ps; top +20.44 ps, +21.24 ps (register-file paths estimated) | P9, T12 (`make flow-gate` on the ECO's build) |
+| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +16.72 ps, hold +9.45 ps; across partition pins at least +23.83 ps and +44.00 ps (register-file paths estimated) | `make flat-timing` on P8 and T11, not run on P9 and T12 |
 | core clock insertion delay over both levels | <= 650 ps | 565.7 to 613.9 ps at SS (mean 577.0) | `make flat-timing` on P8 and T11 |
 | core clock skew over both levels | <= 120 ps | 48.2 ps at SS, 43.5 ps at FF over 104,376 registers | `make flat-timing` on P8 and T11 |
-| router violations and drc | 0 | 0 at both levels | P8, T11, S17, S18 |
-| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S17 |
-| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S18 |
-| clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S17, S18 |
+| router violations and drc | 0 | 0 at both levels | P9, T12, S21, S22 |
+| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S21 |
+| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S22 |
+| clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S21, S22 |
 | idle standard-cell power | <= 18% of full load | 15.82% (partition alone 16.45%) | `make idle-power` on P8 and T11 |
-| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S17, S18 |
-| ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` |
-| NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` |
-| credit check and grant | one cycle | 1 | `make latency-sim` |
-| core flops behind clock gates | >= 95% | 99.27% | `make gated-share` |
-| SLVT share of cells | <= 28% | 0% at both levels | `make vt-share` |
-| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 63.2% starting utilization at P8 | S17 (goal), `make check-floorplan` |
-| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S18 (goal) |
+| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S21, S22 |
+| ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` (released RTL) |
+| NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` (released RTL) |
+| credit check and grant | one cycle | 1 | `make latency-sim` (released RTL) |
+| core flops behind clock gates | >= 95% | 99.27% | `make gated-share` (released RTL) |
+| SLVT share of cells | <= 28% | 0% at both levels | `make vt-share` (released RTL); the ECO adds no SLVT cell |
+| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 63.2% starting utilization at P8 | S21 (goal), `make check-floorplan` |
+| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S22 (goal) |
 | channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T11 |
-| scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P8 and T11 |
-| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.1%, 98.2% | S17, S18 |
-| mutants caught, all and control | 85%, 70% | partition 27 of 30, 18 of 20; top 26 of 30, 17 of 20 | S17, S18 |
-| gate-level runs from random and all-ones starts | every run | 24 of 24 at each level | S17, S18 |
-| equivalence of RTL, synthesized and final netlists | proved | both levels | `make eqcheck-LEVEL` on P8 and T11 |
-| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 5,398 s into the run | S18 (`runs/b_top_audit.rst`) |
-| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 1,519 s, flow figures of P8 and T11 | `bash .ci/run` at `93eb1d4` (earlier at `43589ff`, `7b89138`) |
-| release bars | SIGNOFF PASS | partition 29 checks, every recorded figure held; top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
+| scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P8 and T11 (the ECO adds flops to no chain) |
+| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.3%, 98.4% (99.1% of lines by the top's own bench alone) | S21, S22 |
+| mutants caught, all and control | 85%, 70% (top not met) | partition 27 of 30, 18 of 20; top 25 of 30 (below the limit), 17 of 20 | S21, S22 |
+| gate-level runs from random and all-ones starts | every run | 24 of 24 at the partition, 24 of 24 at the top | S21, S22 |
+| equivalence of RTL, synthesized and final netlists | proved | both levels | S21 and S22 (equiv and rtl checks); `make eqcheck-LEVEL` on P8 and T11 |
+| ECO edits against the mended RTL's synthesis | every register, macro input and output equal | partition 49 endpoints differing before, 0 after, over 8 x 64 random states; top 30 and 0 over 16 x 64 (a comparison, not a proof) | `make eco-layout` (`scripts/eco_patch.py`) |
+| timing paths from a reset pin to an output port | none | 0 (T11 had 2, from `hresetn`) | `make eco-reset-paths` on T12 |
+| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 4,558 s into the run | S22 |
+| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 2,456 s, flow figures of P8 and T11 | `bash .ci/run` at `d98000c` (earlier at `93eb1d4`) |
+| release bars of release 1.1 | SIGNOFF PASS | partition 29 checks, top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
 | hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path | `make handoff-timing` on P8 and T11 |
 
 ## Using the repository
@@ -100,7 +110,11 @@ sign-off command `signoff`, which is the project's sign-off. The protocol models
 | `make formal-fifo` | the row FIFOs' reset ordering, proved with each synchronizer resolving in two or three edges |
 | `make formal-reframer` | the partition's surviving mutants 26 and 111 proved equivalent at the reframer's outputs, each with a control that must fail |
 | `make formal-crc` | the top's control survivor 107 proved equivalent at the transmit CRC unit's outputs, with a control that must fail |
-| `make -j4 eco-run` | the bench patches of `eco/` and any RTL patches in `ECO_RTL_PATCHES` applied to a copy of `rtl/` and `tb/`, and the partition bench's `link_return` and `xoff_reset` runs for seeds 1 to 4 (`runs/i_receive_probes.rst`) |
+| `make -j4 eco-run` | every patch of `eco/` applied to a copy of `rtl/` and `tb/`, both benches and the top at 128 bits built, and every ECO run for seeds 1 to 4 (`ECO_RTL=released` for the bench patches alone) |
+| `make eco-signoff-src` | the copy that the ECO's sign-off reads: the RTL patches and the bench patches but the two internal probes |
+| `make eco-layout` | the ECO on the released layouts: synthesis of the mended RTL, the edits found and proved by `scripts/eco_patch.py`, the layout round, final views (outside CI) |
+| `make eco-reset-paths` | no timing path from a reset pin to an output port of the ECO's top |
+| `make eco-signoff` | the whole sign-off of each level after the ECO (`signoff/LEVEL_eco.toml`, with `--record`), into `build/eco-signoff/LEVEL` |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make handoff-timing` | each hand-off SDC read with only the hand-off views in OpenROAD's STA at SS and FF, set against the sign-off runs |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level's release run |
