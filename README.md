@@ -36,7 +36,6 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
   link register). `eco/draft/0011-bench-lane-reset-link-run.patch` catches 19 at the pins on
   every seed, but its TX_FRAMES check fails seed 3 on the mended RTL (a bench fault), and it
   is not in `make eco-run` or the sign-off configuration.
-
 - The hand-off views of P9 and T12 are not built, and the own checks that read the final
   netlists (flat timing, scan shift, idle power, equivalence by `make eqcheck-LEVEL`) were not
   run on them; the sign-off runs' equivalence and RTL checks stand for the last.
