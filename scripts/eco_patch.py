@@ -117,20 +117,29 @@ class Model:
                 netlist.loads[net] = [load for load in netlist.loads.get(net, []) if load != (name, pin)]
 
 
-def gate_enable(netlist, values, clock_net):
-    """The product of the clock gates' enables on a register's clock path."""
-    enable, net, seen = MASK, clock_net, set()
+def clock_gates(netlist, clock_net):
+    """The clock gates on a register's clock path, nearest first, through buffers and inverters."""
+    found, net, seen = [], clock_net, set()
     while net in netlist.driver and net not in seen:
         seen.add(net)
         name, pin = netlist.driver[net]
         cell, pins = netlist.instances[name]
         if cell.startswith("ICG"):
-            enable &= values.get(pins["ENA"], 0) | values.get(pins.get("SE", "1'b0"), 0)
+            found.append(name)
             net = pins["CLK"]
         elif len(netlist.library.inputs.get(cell, ())) == 1 and not netlist.is_leaf_cell(cell):
             net = pins[netlist.library.inputs[cell][0]]
         else:
             break
+    return found
+
+
+def gate_enable(netlist, values, clock_net):
+    """The product of the clock gates' enables on a register's clock path."""
+    enable = MASK
+    for name in clock_gates(netlist, clock_net):
+        pins = netlist.instances[name][1]
+        enable &= values.get(pins["ENA"], 0) | values.get(pins.get("SE", "1'b0"), 0)
     return enable
 
 
@@ -268,20 +277,7 @@ def edit_by_cones(model, synthesized, places):
     def enable_of(netlist, values_list, clock):
         return tuple(gate_enable(netlist, values, clock) for values in values_list)
 
-    def gates(netlist, clock):
-        """The clock gates on a clock path, nearest first."""
-        found, net = [], clock
-        while net in netlist.driver:
-            name, _ = netlist.driver[net]
-            cell, pins = netlist.instances[name]
-            if cell.startswith("ICG"):
-                found.append(name)
-                net = pins["CLK"]
-            elif len(netlist.library.inputs.get(cell, ())) == 1 and not netlist.is_leaf_cell(cell):
-                net = pins[netlist.library.inputs[cell][0]]
-            else:
-                break
-        return found
+    gates = clock_gates
 
     def gate_net(clock):
         """The enable net of the one clock gate on a clock path of the resynthesized netlist."""

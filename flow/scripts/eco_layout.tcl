@@ -3,6 +3,23 @@ load_design eco_start.odb eco_start.sdc
 
 set block [ord::get_db_block]
 
+# Only the new cells move: every cell of the released layout is locked while the new ones
+# are legalized, so no other wire has to be routed again.
+proc legalize_new_cells { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # CELLS BEFORE THE EDITS
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -19,20 +36,7 @@ source $::env(ECO_EDITS)
 global_connect
 
 # PLACEMENT
-# Only the new cells move: every cell of the released layout is locked while the new ones
-# are legalized, so no other wire has to be routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells $block $before
 
 # REPAIR OF THE NEW NETS
 # The copied gates have the drive that synthesis gave them, and the nets that they now
@@ -65,18 +69,7 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells $block $before
 
 set added 0
 foreach inst [$block getInsts] {
