@@ -244,3 +244,10 @@ and 4 and fails seed 3 on its own TX_FRAMES check (200 counted, 199 received at
 the far end, which may lose a frame sent before it has bonded again), a bench
 fault. It is not applied by ``make eco-run`` or the sign-off copy until that
 check is mended, and the other top runs were not run with it.
+
+After S22 the ECO's configurations were given the run names ``lsw_port-eco``
+and ``loden_lsw-eco``, and ``signoff/pending`` lists the mutants miss under the
+second. ``runs/signoff.csv`` holds S17's and S18's figures under the plain names
+again and S21's and S22's under the new ones. No sign-off has run under the new
+names, so whether the top's levels check reads the partition's report as before
+is not seen.

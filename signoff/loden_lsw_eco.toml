@@ -1,7 +1,7 @@
 # The top after the ECO on release 1.1, with the partition after its ECO: the RTL and
 # benches are the copies in build/eco/signoff/src that make eco-signoff-src patches, the layouts are
 # make eco-layout's.
-name = "loden_lsw"
+name = "loden_lsw-eco"
 include = ["signoff/loden_lsw.limits.toml", "signoff/loden_lsw.bumps.toml", "signoff/loden_lsw.common.toml"]
 design = "designs/loden_lsw_eco.json"
 # The timing audit of the top ran past 60 minutes at 3 (runs S5 and the audit run on T8),

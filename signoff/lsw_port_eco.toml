@@ -1,6 +1,6 @@
 # The partition after the ECO on release 1.1: the RTL and benches are the copies in
 # build/eco/signoff/src that make eco-signoff-src patches, the layout is make eco-layout's.
-name = "lsw_port"
+name = "lsw_port-eco"
 include = ["signoff/lsw_port.limits.toml", "signoff/lsw_port.common.toml"]
 design = "designs/lsw_port_eco.json"
 

@@ -21,8 +21,11 @@ are patches under `eco/`, applied to a copy, since `rtl/` and `tb/` are frozen, 
 P9 and T12 are the released databases with scripted edits. The partition's ECO (`make
 eco-layout-lsw_port`) and its sign-off S21 ran at commit `90b184e`, and the top's (`make
 eco-layout-loden_lsw`, sign-off S22) at `08e794f`; the later scripts make another partition
-edit, so P9 is rebuilt from `90b184e`. S21 gave SIGNOFF PASS (29 checks). S22 gave SIGNOFF FAIL: 29 checks passed and mutants failed, 25 of 30 caught (83.3%, at least 85%). The new survivor 19 inverts the reset value of the ECO's own lane-side link register, so the top after the ECO is not signed off. A run that catches that mutant at the pins is drafted in `eco/draft`; it still fails one seed on the mended RTL and is not yet part of the benches. Only SIGNOFF PASS from the sign-off command
-counts as signed off. The targets table gives the figures of these runs and layouts.
+edit, so P9 is rebuilt from `90b184e`. S21 gave SIGNOFF PASS (29 checks). S22 gave SIGNOFF FAIL: 29 checks passed and mutants failed, 25 of 30 caught (83.3%, at least 85%). The new survivor 19 inverts the reset value of the ECO's own lane-side link register, so the top after the ECO is not signed off. A run that catches that mutant at the pins is drafted in `eco/draft`; it still fails one seed on the mended RTL and is not yet part of the benches. The ECO's sign-off configurations now name their runs `lsw_port-eco` and
+`loden_lsw-eco`, so that `signoff/pending` can hold S22's mutants miss without touching the
+released runs, and `runs/signoff.csv` holds S21's and S22's figures under those names beside
+S17's and S18's; S21 and S22 themselves ran under the plain names. Only SIGNOFF PASS from the
+sign-off command counts as signed off. The targets table gives the figures of these runs and layouts.
 
 `make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
 and layouts (P8, T11), and the hand-off views are release 1.1's. Continuous integration passed
