@@ -1,7 +1,7 @@
 # ECO LAYOUTS OF RELEASE 1.1
 # The RTL patches of eco/ are applied to a copy of rtl/, which is synthesized as the flow
 # does. scripts/eco_patch.py finds the nets to change in the released layout's netlist,
-# proves by random simulation that the edited netlist equals the new synthesis at every
+# compares the edited netlist with the new synthesis by random simulation at every
 # register, macro and output, and writes the edits as an odb script. The layout tool then
 # applies them to the released routed database (5_2_route.odb), legalizes the new cells
 # alone, routes the changed nets again, and the flow's finishing steps write the final

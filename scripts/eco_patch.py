@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Functional ECO of release 1.1 on a routed netlist: finds the nets to change by their
-logic function, applies the edits to a model of the netlist, proves by random simulation
+logic function, applies the edits to a model of the netlist, checks by random simulation
 that every register input, macro input and output port then equals the resynthesized
 netlist's, and writes the edits as an odb script for the layout database."""
 
