@@ -28,7 +28,7 @@ report = "$build/eco-signoff/lsw_port/report.json"
 top = "loden_lsw_tb"
 files = ["build/eco/signoff/src/tb/lsw_tb_pkg.sv", "build/eco/signoff/src/tb/lsw_lane_model.sv", "build/eco/signoff/src/tb/loden_lsw_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=word_bits +seed=1", "+test=core_reset_lanes +seed=2", "+test=bus_reset_edge +seed=3"]
+plusargs = ["+test=word_bits +seed=1", "+test=core_reset_lanes +seed=2", "+test=bus_reset_edge +seed=3", "+test=lane_reset_link +seed=4"]
 
 [frozen]
 start = "$build/loden_lsw/final/6_final.def"

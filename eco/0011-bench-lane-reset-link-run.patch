@@ -1,7 +1,6 @@
-diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 --- a/tb/loden_lsw_tb.sv	2026-12-24 08:32:43.925326452 +0000
-+++ b/tb/loden_lsw_tb.sv	2026-12-24 08:45:47.208676504 +0000
-@@ -2801,6 +2801,196 @@
++++ b/tb/loden_lsw_tb.sv	2026-12-24 10:51:26.829319566 +0000
+@@ -2801,6 +2801,234 @@
      finish_run();
    endtask
  
@@ -9,12 +8,20 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 +  // Each port in turn has its lane reset while two far ends send it short frames, and goes on
 +  // being fed for a few rows after the pin rises, so frames wait for it as the lane side comes
 +  // out of reset. Until the port's receiver is aligned again, which its line shows by idles
-+  // without NR, the port must send no data block and no separator. Every frame it counts sent
-+  // from the reset on must reach its far end, which is not locked before the link is back, and
-+  // with its far end silent the port receives nothing.
++  // without NR, the port must send no data block and no separator. Its far end had the same
++  // lane reset and bonds on the port's transmit at a CB row, which may come after the port's
++  // link is up ("Bring-up time": the far end must bond before traffic can flow). So every frame
++  // that the port counts sent must reach its far end whole, except those that the port closed
++  // before the far end bonded, which are lost, and one that was open when it bonded, which
++  // reaches it cut and fails its CRC. With its far end silent the port receives nothing.
 +  localparam int  RELINK_RESET_CYCLES = 40;
 +  localparam int  RELINK_FEED_CYCLES = 16;      // lane cycles of feed after the pin rises
 +  localparam int  RELINK_FEED_DEPTH = 3;        // frames kept waiting at each feeding far end
++  // The frames that waited leave through the port at its lane count, which at one lane takes
++  // microseconds, so the counts are compared once its pins have carried no frame block for
++  // RELINK_QUIET_NS (390 lane cycles, longer than any frame of this run at one lane).
++  localparam real RELINK_QUIET_NS = 1000.0;
++  localparam real RELINK_DRAIN_NS = 12000.0;    // bound from the release to the quiet pins
 +  localparam real RELINK_OFFSET_NS [8] = '{0.05, 0.37, 0.71, 1.02, 1.33, 1.66, 1.98, 2.31};
 +
 +  bit [7:0] relink_watch;
@@ -24,6 +31,11 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 +  int       relink_link_row [8];
 +  int       relink_bad [8];
 +  string    relink_first [8];
++  int       relink_lost [8];            // frames closed at the pins before the far end bonded
++  int       relink_open [8];            // frames open at the pins when the far end bonded
++  bit       relink_far_bonded [8];
++  bit       relink_tx_open [8];
++  realtime  relink_frame_ns [8];        // last frame block or separator at the pins
 +  bit       relink_feeding;
 +  bit       relink_feed_ended;
 +
@@ -37,16 +49,32 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 +      bit          idle_row;
 +      bit          not_ready;
 +      string       what;
++      bit          far_bonded;
 +      if (relink_watch[g]) begin
 +        idle_row = 1;
 +        not_ready = 0;
 +        what = "";
++        // The far end reads this row at this edge too. It bonds only on a row of idles, so a
++        // row with a separator finds it bonded or not whichever of the two runs first.
++        far_bonded = far_rx_bonded(g);
++        if (far_bonded && !relink_far_bonded[g] && relink_tx_open[g]) relink_open[g]++;
++        relink_far_bonded[g] = far_bonded;
 +        for (int l = 0; l < 8; l++) begin
 +          state = descrambler[l];
 +          payload = descramble(dut_tx_data[g][66*l+2 +: 64], state);
 +          descrambler[l] = state;
 +          header = dut_tx_data[g][66*l +: 2];
-+          if (l >= port_lanes[g] || lane_rst_n[g] !== 1'b1 || relink_link_seen[g]) continue;
++          if (l >= port_lanes[g] || lane_rst_n[g] !== 1'b1) continue;
++          if (header === SYNC_DATA) begin
++            relink_tx_open[g] = 1;
++            relink_frame_ns[g] = $realtime;
++          end
++          if (header === SYNC_CONTROL && (payload[7:0] == TYPE_SEP || payload[7:0] == TYPE_SEP7)) begin
++            if (!far_bonded) relink_lost[g]++;
++            relink_tx_open[g] = 0;
++            relink_frame_ns[g] = $realtime;
++          end
++          if (relink_link_seen[g]) continue;
 +          if (header === SYNC_DATA && what == "")
 +            what = $sformatf("a data block on lane %0d", l);
 +          if (header === SYNC_CONTROL && (payload[7:0] == TYPE_SEP || payload[7:0] == TYPE_SEP7) && what == "")
@@ -116,6 +144,11 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 +    relink_link_row[p] = 0;
 +    relink_bad[p] = 0;
 +    relink_first[p] = "";
++    relink_lost[p] = 0;
++    relink_open[p] = 0;
++    relink_far_bonded[p] = 0;
++    relink_tx_open[p] = 0;
++    relink_frame_ns[p] = $realtime;
 +
 +    // lane reset, fed throughout
 +    @(posedge lane_clk[p]);
@@ -151,14 +184,16 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 +    wait (relink_feed_ended);
 +    wait_links(released);
 +    while (!relink_link_seen[p] && $realtime - released < BRING_UP_TOP_NS + 200.0) #5;
-+    relink_watch[p] = 0;
 +    wait_senders_idle(3000);
-+    #300;
++    while ($realtime - relink_frame_ns[p] < RELINK_QUIET_NS && $realtime - released < RELINK_DRAIN_NS) #10;
++    if ($realtime - relink_frame_ns[p] < RELINK_QUIET_NS)
++      sweep_error($sformatf("%s: port %0d still sent frame blocks %0.1f ns after its release", when, p, $realtime - released));
 +    scoreboard_sync();
 +    counter_read(p, RX_FRAMES, end_count[0]);
 +    counter_read(p, RX_CRC_ERRORS, end_count[1]);
 +    counter_read(p, DROPS, end_count[2]);
 +    counter_read(p, TX_FRAMES, end_count[3]);
++    relink_watch[p] = 0;
 +
 +    if (far_rx_count(p) == far_before[0])
 +      sweep_error($sformatf("%s: no frame waited for port %0d across its release", when, p));
@@ -167,21 +202,23 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
 +    if (relink_bad[p] != 0)
 +      sweep_error($sformatf("%s: port %0d sent %0d rows of frame blocks before its link was up, first %s", when, p,
 +                            relink_bad[p], relink_first[p]));
-+    if (end_count[3] - start_count[3] != far_rx_count(p) - far_before[0])
-+      sweep_error($sformatf("%s: TX_FRAMES of port %0d rose by %0d, far end %0d received %0d", when, p,
-+                            end_count[3] - start_count[3], p, far_rx_count(p) - far_before[0]));
-+    if (far_rx_crc_errors(p) != far_before[1])
-+      sweep_error($sformatf("%s: far end %0d received %0d frames with a bad CRC", when, p, far_rx_crc_errors(p) - far_before[1]));
++    if (end_count[3] - start_count[3] != far_rx_count(p) - far_before[0] + relink_lost[p] + relink_open[p])
++      sweep_error($sformatf("%s: TX_FRAMES of port %0d rose by %0d, far end %0d received %0d, %0d closed before it bonded, %0d open then",
++                            when, p, end_count[3] - start_count[3], p, far_rx_count(p) - far_before[0], relink_lost[p],
++                            relink_open[p]));
++    if (far_rx_crc_errors(p) - far_before[1] > relink_open[p])
++      sweep_error($sformatf("%s: far end %0d received %0d frames with a bad CRC, %0d open when it bonded", when, p,
++                            far_rx_crc_errors(p) - far_before[1], relink_open[p]));
 +    if (end_count[0] != start_count[0] || end_count[1] != start_count[1])
 +      sweep_error($sformatf("%s: port %0d counted %0d in RX_FRAMES and %0d in RX_CRC_ERRORS with its far end silent", when,
 +                            p, end_count[0] - start_count[0], end_count[1] - start_count[1]));
-+    note($sformatf("%s: idles lost NR in row %0d after the release, %0d frames began across it, %0d counted in DROPS, %0d sent",
++    note($sformatf("%s: idles lost NR in row %0d after the release, %0d frames began across it, %0d counted in DROPS, %0d sent, %0d closed before the far end bonded, %0d open then",
 +                   when, relink_link_row[p], started_end - started_release, end_count[2] - start_count[2],
-+                   end_count[3] - start_count[3]));
++                   end_count[3] - start_count[3], relink_lost[p], relink_open[p]));
 +  endtask
 +
 +  task automatic test_lane_reset_link();
-+    watchdog_ns = 8 * 2000.0 + 5000.0;
++    watchdog_ns = 8 * (RELINK_DRAIN_NS + 2000.0) + 5000.0;
 +    for (int trial = 0; trial < 8; trial++) relink_trial(trial);
 +    $display("lane_reset_link: 8 trials, %0d failed checks", sweep_errors);
 +    if (sweep_errors != 0) begin
@@ -198,7 +235,7 @@ diff -ruN a/tb/loden_lsw_tb.sv b/tb/loden_lsw_tb.sv
    // MAIN
    initial begin
      int phase_ps;
-@@ -2837,6 +3027,7 @@
+@@ -2837,6 +3065,7 @@
        "word_bits":    test_word_bits();
        "core_reset_lanes": test_core_reset_lanes();
        "bus_reset_edge": test_bus_reset_edge();
