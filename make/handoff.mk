@@ -106,10 +106,11 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) lsw_port-def loden_lsw-de
 	python3 $(ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --repo $(ROOT) $(HANDOFF_FILES)
 
 # Only a manifest from a clean tree names a commit that holds every source.
+HANDOFF_MANIFEST_COPY ?= $(ROOT)/doc/handoff_manifest.txt
 handoff-manifest: handoff
 	@grep -qx 'tree    clean' $(HANDOFF_DIR)/MANIFEST.txt || \
 	  (echo "handoff-manifest: $(HANDOFF_DIR)/MANIFEST.txt was written from a tree with changes"; exit 1)
-	cp $(HANDOFF_DIR)/MANIFEST.txt $(ROOT)/doc/handoff_manifest.txt
+	cp $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_MANIFEST_COPY)
 
 # HAND-OFF TIMING
 # Each plain SDC read with only the hand-off's netlist, views and SPEF and the kit's Liberty,
@@ -120,7 +121,8 @@ handoff-manifest: handoff
 HANDOFF_PARASITICS ?= handoff
 HANDOFF_TIMING_DIR ?= $(ROOT)/build/handoff-timing/$(HANDOFF_PARASITICS)
 HANDOFF_TIMING_CORNERS := slow fast
-SIGNOFF_SPEF = $(ROOT)/build/signoff/$(1)/parasitics/$(CORNER_OF_$(2)).spef
+HANDOFF_SIGNOFF ?= $(ROOT)/build/signoff
+SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(CORNER_OF_$(2)).spef
 TIMING_SPEF = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call SIGNOFF_SPEF,$(1),$(2)),$(call VARIANT_SPEF,$(1),$(2)))
 
 # $(1) variant, $(2) mode, $(3) corner, $(4) report, $(5) SDC, $(6) set for the project's own
@@ -148,5 +150,5 @@ HANDOFF_TIMING_REPORTS := $(foreach variant,$(HANDOFF_VARIANTS),$(foreach mode,$
 .PHONY: handoff-timing
 handoff-timing: $(HANDOFF_TIMING_REPORTS) $(addprefix $(HANDOFF_TIMING_DIR)/source/,$(notdir $(HANDOFF_TIMING_REPORTS)))
 	python3 $(ROOT)/scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR) --handoff $(HANDOFF_DIR) \
-	  --signoff $(ROOT)/build/signoff --kit $(PLATFORM_DIR) \
-	  $(if $(filter signoff,$(HANDOFF_PARASITICS)),--also $(ROOT)/build/signoff) $(HANDOFF_TIMING_REPORTS)
+	  --signoff $(HANDOFF_SIGNOFF) --kit $(PLATFORM_DIR) \
+	  $(if $(filter signoff,$(HANDOFF_PARASITICS)),--also $(HANDOFF_SIGNOFF)) $(HANDOFF_TIMING_REPORTS)
