@@ -99,19 +99,22 @@ cause and runs.
   mended one (``make -j4 eco-run``); the sign-off configurations of the ECO
   (``signoff/LEVEL_eco.toml``) list them as extra runs.
 
-S21 signs off P9 (SIGNOFF PASS, 29 checks). S22 on T12 passes 29 checks and fails
-mutants, 25 of 30 against 85%: the new survivor 19 inverts the reset value of the
-ECO's lane-side link register, and the run drafted to catch it
-(``eco/draft``) still has a bench fault, so the top after the ECO is not signed
-off.
+* A fifth top run, ``lane_reset_link`` (``eco/0011``), lane-resets each port with
+  frames waiting and checks that the port sends no frame block before its own
+  receiver is aligned again; it covers the reset value of the ECO's lane-side
+  link register.
 
-The layouts are made by ``make eco-layout`` and signed off by ``make eco-signoff``
-(``signoff/LEVEL_eco.toml``). The partition's ECO and its sign-off S21 ran at
-commit ``90b184e`` and the top's, with S22, at ``08e794f``; the later scripts
-copy the partition's changed cone whole, so P9 is made with those of
-``90b184e``. These steps are not part of CI or of
-``make signoff``, which still build and sign off the released RTL. The hand-off
-views of ``make handoff`` are those of P8 and T11.
+Both levels after the ECO are signed off: S23 on P9 (SIGNOFF PASS, 29 checks)
+and S24 on T12 (SIGNOFF PASS, 30 checks, its levels check reading S23). The
+layouts are made by ``make eco-layout`` and signed off by ``make eco-signoff``
+(``signoff/LEVEL_eco.toml``, run names ``lsw_port-eco`` and ``loden_lsw-eco``).
+The partition's ECO ran with the scripts of commit ``90b184e`` and the top's
+with those of ``08e794f``; the later scripts copy the partition's changed cone
+whole, so P9 is made with those of ``90b184e``. S23 ran at ``f2d860d`` and S24
+at ``da7ff17``. ``make eco-handoff`` writes the hand-off views of P9 and T12
+into ``build/eco-handoff``; ``make handoff`` still writes those of P8 and T11.
+These steps are not part of CI or of ``make signoff``, which still build and
+sign off the released RTL.
 
 Release 1.0
 -----------
@@ -236,6 +239,16 @@ Design
   differs from the specification's; no other width was tried.
 * The flops that the ECO adds (two in each partition, three in the spine) are
   on no scan chain.
+* Flat timing over P9 and T12 (``make eco-flat-timing``) misses setup at SS by
+  0.44 ps on one path, from the core reset synchronizer to an input station's
+  descriptor, which sign-off meets by +11.4 ps. The ECO's cone for the
+  configuration copy's lane counts loads that synchronizer's output without a
+  buffer (4.87 fF instead of 1.67 fF), which costs the path 34 ps against T11.
+  A buffer there needs another layout round of the top.
+* By the top's own bench alone, without the ECO's extra runs, S24's mutants
+  figure is 83.3%, since survivor 19 is caught only by the extra run
+  ``lane_reset_link``. The sign-off command counts only the design's own bench
+  at a release, and no release run of the ECO was made.
 * The row FIFOs hold their rows in flops without clock gates of their own, so
   each row bit holds through a multiplexer (about 4,200 hold multiplexers in
   each FIFO).

@@ -93,6 +93,10 @@ both benches and the top at 128 bits, and runs every ECO run for seeds 1 to 4;
      - partition
      - 4 of 4 pass
      - 4 of 4 pass
+   * - ``lane_reset_link`` (``eco/0011``, for the ECO's own register)
+     - top
+     - 4 of 4 pass
+     - 4 of 4 pass; fails 4 of 4 with mutant 19 as an RTL patch on the mended RTL
 
 Lines from the released runs::
 
@@ -103,7 +107,7 @@ Lines from the released runs::
 
 The sign-off command allows twelve runs a bench and builds only the default
 width, so the ECO's sign-off lists ``separator_ready``, ``word_bits``,
-``core_reset_lanes`` and ``bus_reset_edge`` as extra runs, and the 128-bit run
+``core_reset_lanes``, ``bus_reset_edge`` and ``lane_reset_link`` as extra runs, and the 128-bit run
 stands only in ``make eco-run``. ``link_return`` and ``xoff_reset`` read signals
 inside the design, so they stay out of the sign-off copy
 (``make eco-signoff-src``).
@@ -251,3 +255,97 @@ second. ``runs/signoff.csv`` holds S17's and S18's figures under the plain names
 again and S21's and S22's under the new ones. No sign-off has run under the new
 names, so whether the top's levels check reads the partition's report as before
 is not seen.
+
+Closing the mutants miss
+------------------------
+
+The draft's TX_FRAMES miss on seed 3 was not a lost frame. A trace of the
+port's counters over the trial (a scratch copy of the bench, not kept) showed
+that the frames waiting for the port leave it at its lane count for more than a
+microsecond after its link is up, with the two feeding far ends paused by
+XOFF behind the port's output, and that the check read TX_FRAMES while the
+last frame was still on its way: 200 counted and 199 received at the read, 203
+and 203 three microseconds later. The run (``eco/0011``) now compares the
+counts once the port's pins have carried no frame block for 1,000 ns (bound:
+12 us after the release), and it allows the frames that the port closes before
+its far end has bonded again and one frame open at that moment, since the far
+end shares the lane reset and "Bring-up time" lets it bond after the port's
+link is up. No trial of seeds 1 to 4 had such a frame. ``make -j4 eco-run``
+(commit ``da7ff17``): 32 of 32 runs pass on the mended RTL; with the bench
+patches alone the four fault runs fail as above and ``lane_reset_link``
+passes, since it checks the ECO's own register; with mutant 19 applied on the
+mended RTL, ``lane_reset_link`` fails seeds 1 to 4 (2 or 3 failed checks each,
+"sent 1 rows of frame blocks before its link was up"). The top's ECO
+configuration runs it as a fifth extra run (``+test=lane_reset_link +seed=4``),
+and ``signoff/pending`` was emptied before S24.
+
+S23: ``signoff run signoff/lsw_port_eco.toml -j 4 --record --out
+build/eco-signoff/lsw_port`` on P9 at ``f2d860d`` (the partition's bench and
+RTL copies are the same as at ``da7ff17``), the first run under the name
+``lsw_port-eco``: SIGNOFF PASS, 29 checks, every recorded figure equal to S21's
+(setup +23.9 ps, hold +16.3 ps, payload 197.84 Gb/s).
+
+S24: ``signoff run signoff/loden_lsw_eco.toml -j 8 --record --out
+build/eco-signoff/loden_lsw`` on T12 at ``da7ff17``, its levels check reading
+S23.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 323 s
+   PASS  equiv        6 of 6 items passed, 522 s
+   PASS  slack        42 of 42 items passed, 686 s
+   PASS  bench        24 of 24 items passed, 1033 s
+   PASS  gatesim      24 of 24 items passed, 1647 s
+   PASS  mutants      2 of 2 items passed, 3698 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   PASS  sdc          29 of 29 items passed, 4577 s
+   PASS  drc          3 of 3 items passed, 5470 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS loden_lsw-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Mutants 26 of 30 (86.7%, at least 85%) with S18's survivors 4, 13, 15 and 22,
+controls 17 of 20 (100, 105, 107). Setup +11.4 ps at SS on the same path as
+S22, hold +10.1 ps at FF, IR drop 2.17% on VDD and 2.01% on VSS, coverage
+99.3% of lines and 98.4% of branches, equivalence of all 10,053 registers,
+4,322 outputs and 6,520 macro inputs, 189 cells added and 174 removed against
+T11 in the frozen check's count. The figures that it records equal S22's.
+
+The command's note says that at a release only the design's own bench counts
+for mutants, and by it alone the top catches 83.3%: the run that catches
+survivor 19 is a bench patch, listed as an extra run. A release run
+(``--release``) of the ECO was not made.
+
+After the sign-off
+------------------
+
+``make eco-flat-timing`` (``d8560f6``), both levels as one netlist with the
+flow's parasitics:
+
+.. code-block:: text
+
+   flat gate func/SS: setup WNS -0.44 ps (TNS -0.44), hold WNS 21.39 ps (TNS 0), core_clk latency 565.68 to 613.9 ps (mean 577.04), skew 48.22 ps over 104386 registers
+   flat gate func/FF: setup WNS 172.11 ps (TNS 0), hold WNS 9.45 ps (TNS 0), ... skew 43.44 ps over 104386 registers
+   flat gate shift/SS: setup WNS 47.84 ps (TNS 0), hold WNS 21.39 ps (TNS 0)
+   flat gate shift/FF: setup WNS 388.72 ps (TNS 0), hold WNS 9.45 ps (TNS 0)
+     fault: func/SS: setup WNS -0.44 ps (u_spine.u_core_reset.stage2_n$_DFF_PN0_/QN to u_spine.g_input[2].u_in_station.desc_valid$_SDFF_PP0_/D), not pending
+   flat gate: FAIL
+
+One endpoint misses by 0.44 ps: S24's worst setup path, which sign-off meets
+by +11.4 ps. The same flat session on T11 gives +33.93 ps on this path (worst
++16.72 ps elsewhere, as in the release). On T12 the output of the core reset
+synchronizer drives 4.87 fF instead of 1.67 fF (fanout 4 instead of 3): the
+fourth load is ``eco_cone_42``, an inverter of the cone that the ECO copied for
+the configuration copy's lane-count registers, placed by
+``config_c[72]`` and fed from the synchronizer without a buffer. Its clock-to-output grows from 104.8 to 131.8 ps, and
+its slew from 47 to 83 ps, which slows the next gate by 5 ps. The rest of the
+path is unchanged: seven hold buffers after the AND gate serve the hold of
+``u_port2/ing_req_valid`` at FF, where S24 reads +120 ps on that endpoint.
+Flat timing reads the data path 12.7 ps slower than sign-off does (the flow's
+extraction against the command's). Not mended: a buffer between the
+synchronizer and the new load, or two fewer hold buffers on that net, would
+need another layout round and another sign-off of the top.
+
+``make eco-handoff`` (``d8560f6``) wrote the 27 hand-off files of P9 and T12 into
+``build/eco-handoff``; the views are those that S23 and S24 read.
+

@@ -507,3 +507,25 @@ named in the last column.
      - 33,764 (synthesis)
      - 9,972
      - ``k_eco_1_1.rst``
+   * - S23
+     - ``lsw_port-eco``
+     - whole sign-off of P9 after ECO 1, PASS (29 checks), figures equal to S21's
+     - +23.9
+     - n/a
+     - +16.3
+     - n/a
+     - 0 (drc)
+     - 65,989 (synthesis)
+     - 14,635
+     - ``k_eco_1_1.rst``
+   * - S24
+     - ``loden_lsw-eco``
+     - whole sign-off of T12 after ECO 1 with ``lane_reset_link``, levels reading S23, PASS (30 checks; mutants 26 of 30)
+     - +11.4
+     - n/a
+     - +10.1
+     - n/a
+     - 0 (drc)
+     - 33,764 (synthesis)
+     - 9,972
+     - ``k_eco_1_1.rst``

@@ -18,30 +18,32 @@ hand-off manifest in `632cc39`: the layouts P8 and T11, built from the RTL of co
 signed off by the whole runs S17 and S18 and the release bars S19 and S20. ECO 1 mends four
 faults of that RTL (`doc/release_notes.rst`, `runs/k_eco_1_1.rst`): the RTL and bench changes
 are patches under `eco/`, applied to a copy, since `rtl/` and `tb/` are frozen, and the layouts
-P9 and T12 are the released databases with scripted edits. The partition's ECO (`make
-eco-layout-lsw_port`) and its sign-off S21 ran at commit `90b184e`, and the top's (`make
-eco-layout-loden_lsw`, sign-off S22) at `08e794f`; the later scripts make another partition
-edit, so P9 is rebuilt from `90b184e`. S21 gave SIGNOFF PASS (29 checks). S22 gave SIGNOFF FAIL: 29 checks passed and mutants failed, 25 of 30 caught (83.3%, at least 85%). The new survivor 19 inverts the reset value of the ECO's own lane-side link register, so the top after the ECO is not signed off. A run that catches that mutant at the pins is drafted in `eco/draft`; it still fails one seed on the mended RTL and is not yet part of the benches. The ECO's sign-off configurations now name their runs `lsw_port-eco` and
-`loden_lsw-eco`, so that `signoff/pending` can hold S22's mutants miss without touching the
-released runs, and `runs/signoff.csv` holds S21's and S22's figures under those names beside
-S17's and S18's; S21 and S22 themselves ran under the plain names. Only SIGNOFF PASS from the
-sign-off command counts as signed off. The targets table gives the figures of these runs and layouts.
+P9 and T12 are the released databases with scripted edits. P9 is made by the scripts of commit
+`90b184e` (`make eco-layout-lsw_port` there; later scripts make another partition edit) and T12
+by those of `08e794f` (`make eco-layout-loden_lsw`). Both are signed off under the run names
+`lsw_port-eco` and `loden_lsw-eco`: S23 on P9 at `f2d860d`, SIGNOFF PASS (29 checks), and S24 on
+T12 at `da7ff17`, SIGNOFF PASS (30 checks, its levels check reading S23, mutants 26 of 30).
+`signoff/pending` is empty. Only SIGNOFF PASS from the sign-off command counts as signed off.
+The ECO's figures in the targets table come from S23, S24, P9 and T12 and from the commands
+named there, at the commits above or at `d8560f6` (`make eco-flat-timing`, `make eco-handoff`);
+figures of P8 and T11 are marked so.
 
 `make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
-and layouts (P8, T11), and the hand-off views are release 1.1's. Continuous integration passed
-22 of 22 steps from a fresh clone with an empty home folder at `d98000c` in 2,456 s; the
-commits after it change only the ECO's scripts and configurations, which CI does not run, and
-documents.
+and layouts (P8, T11). `make eco-handoff` writes the hand-off views of P9 and T12 into
+`build/eco-handoff`. Continuous integration passed 22 of 22 steps from a fresh clone with an
+empty home folder at `d98000c` in 2,456 s; what CI runs since then is named under Open.
 
 Open (details and the known weaknesses in `doc/release_notes.rst`):
 
-- S22 fails mutants: 25 of 30, with survivors 4, 13, 15, 19 and 22 (19 is new, in the ECO's
-  link register). `eco/draft/0011-bench-lane-reset-link-run.patch` catches 19 at the pins on
-  every seed, but its TX_FRAMES check fails seed 3 on the mended RTL (a bench fault), and it
-  is not in `make eco-run` or the sign-off configuration.
-- The hand-off views of P9 and T12 are not built, and the own checks that read the final
-  netlists (flat timing, scan shift, idle power, equivalence by `make eqcheck-LEVEL`) were not
-  run on them; the sign-off runs' equivalence and RTL checks stand for the last.
+- Flat timing over P9 and T12 misses setup at SS by 0.44 ps on one path (core reset
+  synchronizer to an input station's descriptor), which S24 meets by +11.4 ps: the ECO's cone
+  for the lane counts loads the synchronizer's output without a buffer (`runs/k_eco_1_1.rst`).
+  Mending it needs another layout round and sign-off of the top.
+- By the top's own bench alone, without the ECO's extra runs, S24's mutants figure is 83.3%
+  (the sign-off command counts only that at a release); no release run of the ECO was made.
+- Not run on P9 and T12: `make eco-handoff-timing` beyond what the record names, scan shift,
+  idle power and `make eqcheck-LEVEL`; the sign-off runs' equivalence and RTL checks stand for
+  the last.
 - The flops that the ECO adds are on no scan chain.
 - `make eco-layout-lsw_port` at `08e794f` or later makes another partition edit than P9's (the
   link register's input cone copied whole); P9 comes from the scripts of `90b184e`.
@@ -58,34 +60,34 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +23.9 ps, +16.3 ps (register-file paths estimated: typical model, 10% derate) | S21 on P9 |
-| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +11.4 ps, +10.1 ps (register-file paths estimated: typical model, 10% derate) | S22 on T12 |
+| partition setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +23.9 ps, +16.3 ps (register-file paths estimated: typical model, 10% derate) | S23 on P9 (S21 the same) |
+| top setup and hold in sign-off, every mode and corner | >= 0 at 1.35 GHz | +11.4 ps, +10.1 ps (register-file paths estimated: typical model, 10% derate) | S24 on T12 (S22 the same) |
 | setup and hold in the flow, SS and FF | >= 0 | partition +16.46 ps, +15.94 ps; top +20.44 ps, +21.24 ps (register-file paths estimated) | P9, T12 (`make flow-gate` on the ECO's build) |
-| flat timing with parasitics over both levels, func and shift, SS and FF | met | setup +16.72 ps, hold +9.45 ps; across partition pins at least +23.83 ps and +44.00 ps (register-file paths estimated) | `make flat-timing` on P8 and T11, not run on P9 and T12 |
-| core clock insertion delay over both levels | <= 650 ps | 565.7 to 613.9 ps at SS (mean 577.0) | `make flat-timing` on P8 and T11 |
-| core clock skew over both levels | <= 120 ps | 48.2 ps at SS, 43.5 ps at FF over 104,376 registers | `make flat-timing` on P8 and T11 |
-| router violations and drc | 0 | 0 at both levels | P9, T12, S21, S22 |
-| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S21 |
-| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S22 |
-| clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S21, S22 |
+| flat timing with parasitics over both levels, func and shift, SS and FF | met (not met on P9 and T12) | P9 and T12: setup -0.44 ps at func/SS on one path (next +3.14 ps), hold +9.45 ps; across partition pins at least +23.75 ps and +44.00 ps (register-file paths estimated). P8 and T11: setup +16.72 ps | `make eco-flat-timing` (`d8560f6`); `make flat-timing` on P8 and T11 |
+| core clock insertion delay over both levels | <= 650 ps | 565.7 to 613.9 ps at SS (mean 577.0), the same on P9 and T12 | `make flat-timing` on P8 and T11, `make eco-flat-timing` |
+| core clock skew over both levels | <= 120 ps | 48.2 ps at SS, 43.4 ps at FF over 104,386 registers on P9 and T12 (P8 and T11: 48.2, 43.5 over 104,376) | `make eco-flat-timing`, `make flat-timing` |
+| router violations and drc | 0 | 0 at both levels | P9, T12, S23, S24 |
+| static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S23 |
+| static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S24 |
+| clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S23, S24 |
 | idle standard-cell power | <= 18% of full load | 15.82% (partition alone 16.45%) | `make idle-power` on P8 and T11 |
-| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S21, S22 |
+| payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S23, S24 |
 | ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` (released RTL) |
 | NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` (released RTL) |
 | credit check and grant | one cycle | 1 | `make latency-sim` (released RTL) |
 | core flops behind clock gates | >= 95% | 99.27% | `make gated-share` (released RTL) |
 | SLVT share of cells | <= 28% | 0% at both levels | `make vt-share` (released RTL); the ECO adds no SLVT cell |
-| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 63.2% starting utilization at P8 | S21 (goal), `make check-floorplan` |
-| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S22 (goal) |
+| partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 63.2% starting utilization at P8 | S23 (goal), `make check-floorplan` |
+| die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S24 (goal) |
 | channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T11 |
 | scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P8 and T11 (the ECO adds flops to no chain) |
-| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.3%, 98.4% (99.1% of lines by the top's own bench alone) | S21, S22 |
-| mutants caught, all and control | 85%, 70% (top not met) | partition 27 of 30, 18 of 20; top 25 of 30 (below the limit), 17 of 20 | S21, S22 |
-| gate-level runs from random and all-ones starts | every run | 24 of 24 at the partition, 24 of 24 at the top | S21, S22 |
-| equivalence of RTL, synthesized and final netlists | proved | both levels | S21 and S22 (equiv and rtl checks); `make eqcheck-LEVEL` on P8 and T11 |
+| coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.3%, 98.4% (99.1% and 98.2% by the top's own bench alone) | S23, S24 |
+| mutants caught, all and control | 85%, 70% | partition 27 of 30, 18 of 20; top 26 of 30 (86.7%; 83.3% by the top's own bench alone), 17 of 20 | S23, S24 (S22: top 25 of 30, below the limit) |
+| gate-level runs from random and all-ones starts | every run | 24 of 24 at the partition, 24 of 24 at the top | S23, S24 |
+| equivalence of RTL, synthesized and final netlists | proved | both levels | S23 and S24 (equiv and rtl checks); `make eqcheck-LEVEL` on P8 and T11 only |
 | ECO edits against the mended RTL's synthesis | every register, macro input and output equal | partition 49 endpoints differing before, 0 after, over 8 x 64 random states; top 30 and 0 over 16 x 64 (a comparison, not a proof) | `make eco-layout` (`scripts/eco_patch.py`) |
 | timing paths from a reset pin to an output port | none | 0 (T11 had 2, from `hresetn`) | `make eco-reset-paths` on T12 |
-| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 4,558 s into the run | S22 |
+| timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 4,577 s into the run | S24 |
 | continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 2,456 s, flow figures of P8 and T11 | `bash .ci/run` at `d98000c` (earlier at `93eb1d4`) |
 | release bars of release 1.1 | SIGNOFF PASS | partition 29 checks, top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
 | hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path | `make handoff-timing` on P8 and T11 |
@@ -117,6 +119,8 @@ sign-off command `signoff`, which is the project's sign-off. The protocol models
 | `make eco-layout` | the ECO on the released layouts: synthesis of the mended RTL, the edits found and proved by `scripts/eco_patch.py`, the layout round, final views (outside CI) |
 | `make eco-reset-paths` | no timing path from a reset pin to an output port of the ECO's top |
 | `make eco-signoff` | the whole sign-off of each level after the ECO (`signoff/LEVEL_eco.toml`, with `--record`), into `build/eco-signoff/LEVEL` |
+| `make eco-handoff`, `make eco-handoff-timing`, `make eco-handoff-manifest` | the hand-off rules on P9 and T12, into `build/eco-handoff`, set against the ECO's sign-off runs; the manifest of a clean tree into `doc/handoff_manifest_eco.txt` |
+| `make eco-flat-timing` | flat timing over P9 and T12, into `build/eco-flat` |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make handoff-timing` | each hand-off SDC read with only the hand-off views in OpenROAD's STA at SS and FF, set against the sign-off runs |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level's release run |
