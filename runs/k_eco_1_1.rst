@@ -348,4 +348,22 @@ need another layout round and another sign-off of the top.
 
 ``make eco-handoff`` (``d8560f6``) wrote the 27 hand-off files of P9 and T12 into
 ``build/eco-handoff``; the views are those that S23 and S24 read.
+``make eco-handoff-timing`` (``80d541b``) read each of the 8 SS and FF files with
+only the hand-off netlist, views and SPEF: all 8 gave the same figures as the
+project's own constraints in the same session. Against S23 and S24 (hand-off
+less sign-off, ps) the func figures differ as they did on P8 and T11 in the
+release record, the flow's extraction against the command's:
+
+.. code-block:: text
+
+   lsw_port_func_slow    setup   16.72  23.93   -7.21   (P8 against S17: -5.46)
+   lsw_port_func_fast    hold    15.23  16.27   -1.04   (+0.51)
+   loden_lsw_func_slow   setup    5.31  11.40   -6.09   (T11 against S18: -4.40)
+   loden_lsw_func_fast   hold     9.45  10.08   -0.63   (-0.63)
+   loden_lsw_func_fast   output_setup  973.59  786.26  +187.33   (+150.02)
+   handoff-timing: 8 of 8 sessions read; 42 figures differ from the reference by over 1 ps
+
+The shift-mode rows and the top's output setup at FF are not comparable as
+they stand, as on P8 and T11. The hand-off manifest of a clean tree
+(``make eco-handoff-manifest``) was not written.
 

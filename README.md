@@ -41,9 +41,10 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
   Mending it needs another layout round and sign-off of the top.
 - By the top's own bench alone, without the ECO's extra runs, S24's mutants figure is 83.3%
   (the sign-off command counts only that at a release); no release run of the ECO was made.
-- Not run on P9 and T12: `make eco-handoff-timing` beyond what the record names, scan shift,
-  idle power and `make eqcheck-LEVEL`; the sign-off runs' equivalence and RTL checks stand for
-  the last.
+- Not run on P9 and T12: scan shift, idle power, `make eqcheck-LEVEL` (the sign-off runs'
+  equivalence and RTL checks stand for it) and `make eco-handoff-manifest`; the hand-off SDCs'
+  shift figures and the top's output setup at FF stay unreconciled with sign-off, as on P8 and
+  T11.
 - The flops that the ECO adds are on no scan chain.
 - `make eco-layout-lsw_port` at `08e794f` or later makes another partition edit than P9's (the
   link register's input cone copied whole); P9 comes from the scripts of `90b184e`.
@@ -90,7 +91,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 4,577 s into the run | S24 |
 | continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 2,456 s, flow figures of P8 and T11 | `bash .ci/run` at `d98000c` (earlier at `93eb1d4`) |
 | release bars of release 1.1 | SIGNOFF PASS | partition 29 checks, top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
-| hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path | `make handoff-timing` on P8 and T11 |
+| hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path, on P9 and T12 and on P8 and T11 | `make eco-handoff-timing` (`80d541b`), `make handoff-timing` |
 
 ## Using the repository
 
