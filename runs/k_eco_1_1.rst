@@ -364,6 +364,6 @@ release record, the flow's extraction against the command's:
    handoff-timing: 8 of 8 sessions read; 42 figures differ from the reference by over 1 ps
 
 The shift-mode rows and the top's output setup at FF are not comparable as
-they stand, as on P8 and T11. The hand-off manifest of a clean tree
-(``make eco-handoff-manifest``) was not written.
+they stand, as on P8 and T11. ``make eco-handoff-manifest`` wrote the manifest of the clean
+tree at ``7c789a4`` into ``doc/handoff_manifest_eco.txt`` (27 files).
 

@@ -30,7 +30,7 @@ figures of P8 and T11 are marked so.
 
 `make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
 and layouts (P8, T11). `make eco-handoff` writes the hand-off views of P9 and T12 into
-`build/eco-handoff`. Continuous integration passed 22 of 22 steps from a fresh clone with an
+`build/eco-handoff`, whose manifest of commit `7c789a4` is `doc/handoff_manifest_eco.txt`. Continuous integration passed 22 of 22 steps from a fresh clone with an
 empty home folder at `d98000c` in 2,456 s; what CI runs since then is named under Open.
 
 Open (details and the known weaknesses in `doc/release_notes.rst`):
@@ -42,7 +42,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 - By the top's own bench alone, without the ECO's extra runs, S24's mutants figure is 83.3%
   (the sign-off command counts only that at a release); no release run of the ECO was made.
 - Not run on P9 and T12: scan shift, idle power, `make eqcheck-LEVEL` (the sign-off runs'
-  equivalence and RTL checks stand for it) and `make eco-handoff-manifest`; the hand-off SDCs'
+  equivalence and RTL checks stand for it); the hand-off SDCs'
   shift figures and the top's output setup at FF stay unreconciled with sign-off, as on P8 and
   T11.
 - The flops that the ECO adds are on no scan chain.
