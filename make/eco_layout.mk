@@ -118,3 +118,12 @@ eco-handoff eco-handoff-timing eco-handoff-manifest: eco-handoff%:
 
 eco-flat-timing:
 	$(ECO_LEVEL_MAKE) FLAT_DIR=$(ROOT)/build/eco-flat flat-timing
+
+# The idle power ratio over P9's and T12's final netlists, into build/eco-idle-power.
+.PHONY: eco-idle-power
+eco-idle-power:
+	IDLE_POWER_OUT=$(ROOT)/build/eco-idle-power \
+	  PORT_NETLIST=$(call eco_results,lsw_port)/6_final.v PORT_SPEF=$(call eco_results,lsw_port)/6_final.spef \
+	  PORT_VIEW=$(ECO_PORT_VIEWS)/lsw_port_slow.lib \
+	  TOP_NETLIST=$(call eco_results,loden_lsw)/6_final.v TOP_SPEF=$(call eco_results,loden_lsw)/6_final.spef \
+	  tools/idle_power.sh

@@ -41,7 +41,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
   Mending it needs another layout round and sign-off of the top.
 - By the top's own bench alone, without the ECO's extra runs, S24's mutants figure is 83.3%
   (the sign-off command counts only that at a release); no release run of the ECO was made.
-- Not run on P9 and T12: scan shift, idle power, `make eqcheck-LEVEL` (the sign-off runs'
+- Not run on P9 and T12: scan shift, `make eqcheck-LEVEL` (the sign-off runs'
   equivalence and RTL checks stand for it); the hand-off SDCs'
   shift figures and the top's output setup at FF stay unreconciled with sign-off, as on P8 and
   T11.
@@ -71,7 +71,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 | static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S23 |
 | static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S24 |
 | clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S23, S24 |
-| idle standard-cell power | <= 18% of full load | 15.82% (partition alone 16.45%) | `make idle-power` on P8 and T11 |
+| idle standard-cell power | <= 18% of full load | 15.83% on P9 and T12 (partition alone 16.45%); 15.82% on P8 and T11 | `tools/idle_power.sh` on P9 and T12, as `make eco-idle-power` runs it; `make idle-power` on P8 and T11 |
 | payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S23, S24 |
 | ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` (released RTL) |
 | NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` (released RTL) |
@@ -122,6 +122,7 @@ sign-off command `signoff`, which is the project's sign-off. The protocol models
 | `make eco-signoff` | the whole sign-off of each level after the ECO (`signoff/LEVEL_eco.toml`, with `--record`), into `build/eco-signoff/LEVEL` |
 | `make eco-handoff`, `make eco-handoff-timing`, `make eco-handoff-manifest` | the hand-off rules on P9 and T12, into `build/eco-handoff`, set against the ECO's sign-off runs; the manifest of a clean tree into `doc/handoff_manifest_eco.txt` |
 | `make eco-flat-timing` | flat timing over P9 and T12, into `build/eco-flat` |
+| `make eco-idle-power` | the idle power ratio over P9's and T12's final netlists (outside CI) |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make handoff-timing` | each hand-off SDC read with only the hand-off views in OpenROAD's STA at SS and FF, set against the sign-off runs |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each level's release run |
