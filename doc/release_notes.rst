@@ -239,6 +239,11 @@ Design
   differs from the specification's; no other width was tried.
 * The flops that the ECO adds (two in each partition, three in the spine) are
   on no scan chain.
+* The ECO breaks scan chain 3 of every partition: the edit replaces the
+  inverter after the link synchronizer, which also carried that chain, with a
+  NAND gate whose other input, the new ``rows_held`` register, is outside any
+  chain and follows the receive row FIFO in shift too. ``make eco-scan-shift``
+  fails at the chain trace. The top's chains were not traced on T12.
 * Flat timing over P9 and T12 (``make eco-flat-timing``) misses setup at SS by
   0.44 ps on one path, from the core reset synchronizer to an input station's
   descriptor, which sign-off meets by +11.4 ps. The ECO's cone for the

@@ -127,3 +127,10 @@ eco-idle-power:
 	  PORT_VIEW=$(ECO_PORT_VIEWS)/lsw_port_slow.lib \
 	  TOP_NETLIST=$(call eco_results,loden_lsw)/6_final.v TOP_SPEF=$(call eco_results,loden_lsw)/6_final.spef \
 	  tools/idle_power.sh
+
+# Every scan chain of P9 and T12 flushed in their final netlists, into build/eco-scan.
+.PHONY: eco-scan-shift
+eco-scan-shift:
+	SCAN_OUT=$(ROOT)/build/eco-scan THREADS=$(SCAN_THREADS) \
+	  PORT_NETLIST=$(call eco_results,lsw_port)/6_final.v TOP_NETLIST=$(call eco_results,loden_lsw)/6_final.v \
+	  $(ROOT)/scripts/scan_shift.sh lsw_port loden_lsw

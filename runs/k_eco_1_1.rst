@@ -373,3 +373,30 @@ The shift-mode rows and the top's output setup at FF are not comparable as
 they stand, as on P8 and T11. ``make eco-handoff-manifest`` wrote the manifest of the clean
 tree at ``7c789a4`` into ``doc/handoff_manifest_eco.txt`` (27 files).
 
+``make eco-scan-shift`` (``cb3a28e`` with the target added) fails before any
+shift: the chain tracer stops in P9's netlist.
+
+.. code-block:: text
+
+   ERROR: chain 3 ends after \u_lane_to_core.stage2[1]$_DFF_P_: no scan input or scan output follows
+   lsw_port: FAIL (no chain table, log .../build/eco-scan/lsw_port/trace.log)
+   loden_lsw: FAIL (no partition chain table, ...)
+   scan chains: 0 passed, 2 failed
+
+The same tracer passes on P8. There the scan path of chain 3 leaves the link
+synchronizer's second stage (``u_lane_to_core.stage2[1]``, output ``_014060_``)
+through the inverter ``_070253_`` and the buffer and inverter after it to the
+next flop's scan input. That inverter is the one that the partition's edit
+replaces with the NAND ``eco_link_up_core``, whose second input comes from the
+new ``rows_held`` register. So in every partition of P9 chain 3 shifts through a
+gate that passes the data only while ``rows_held`` is 0, and ``rows_held`` is a
+register outside any chain that, by the RTL of ``eco/0004``, takes the receive
+row FIFO's state at every core clock edge, shift included (read from the RTL,
+not simulated). This is a fault of the ECO's partition edit, which
+neither the sign-off command (it traces no chains) nor the edit script's
+comparison (which holds ``scan_en`` low) sees. Not mended: the edit must leave
+the released inverter on the scan path and give only the functional loads to
+the NAND, which means a new partition layout, the top again on its views, and
+both sign-offs. The top's chains were not traced, since their check needs the
+partition's chain table.
+

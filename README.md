@@ -41,10 +41,14 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
   Mending it needs another layout round and sign-off of the top.
 - By the top's own bench alone, without the ECO's extra runs, S24's mutants figure is 83.3%
   (the sign-off command counts only that at a release); no release run of the ECO was made.
-- Not run on P9 and T12: scan shift, `make eqcheck-LEVEL` (the sign-off runs'
+- Not run on P9 and T12: `make eqcheck-LEVEL` (the sign-off runs'
   equivalence and RTL checks stand for it); the hand-off SDCs'
   shift figures and the top's output setup at FF stay unreconciled with sign-off, as on P8 and
   T11.
+- The ECO breaks scan chain 3 of each partition: P9's edit replaced the inverter after the
+  link synchronizer, which the chain passes, with a NAND gate whose other input is the new
+  `rows_held` register. `make eco-scan-shift` fails at the chain trace; the sign-off command
+  traces no chains. Mending it needs a new partition edit, the top again, and both sign-offs.
 - The flops that the ECO adds are on no scan chain.
 - `make eco-layout-lsw_port` at `08e794f` or later makes another partition edit than P9's (the
   link register's input cone copied whole); P9 comes from the scripts of `90b184e`.
@@ -81,7 +85,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 | partition outline | <= 22,100 um2 at 62% starting utilization | 120.96 x 181.44 um (21,947 um2), 63.2% starting utilization at P8 | S23 (goal), `make check-floorplan` |
 | die | <= 280,000 um2 | 349.92 x 793.8 um (277,766 um2) | S24 (goal) |
 | channels between partitions | <= 12 um | 9.98 um | `make check-floorplan` on T11 |
-| scan chains shift end to end | every chain, in order | partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order | `make scan-shift` on P8 and T11 (the ECO adds flops to no chain) |
+| scan chains shift end to end | every chain, in order | P8 and T11: partition 5 of 5, top 17 of 17, each top chain with its four partition chains in order. P9: chain 3 broken by the ECO's edit (not met) | `make scan-shift` on P8 and T11; `make eco-scan-shift` on P9 and T12 (the ECO adds flops to no chain) |
 | coverage of lines and branches | >= 90% | partition 99.2%, 97.8%; top 99.3%, 98.4% (99.1% and 98.2% by the top's own bench alone) | S23, S24 |
 | mutants caught, all and control | 85%, 70% | partition 27 of 30, 18 of 20; top 26 of 30 (86.7%; 83.3% by the top's own bench alone), 17 of 20 | S23, S24 (S22: top 25 of 30, below the limit) |
 | gate-level runs from random and all-ones starts | every run | 24 of 24 at the partition, 24 of 24 at the top | S23, S24 |
@@ -122,6 +126,7 @@ sign-off command `signoff`, which is the project's sign-off. The protocol models
 | `make eco-signoff` | the whole sign-off of each level after the ECO (`signoff/LEVEL_eco.toml`, with `--record`), into `build/eco-signoff/LEVEL` |
 | `make eco-handoff`, `make eco-handoff-timing`, `make eco-handoff-manifest` | the hand-off rules on P9 and T12, into `build/eco-handoff`, set against the ECO's sign-off runs; the manifest of a clean tree into `doc/handoff_manifest_eco.txt` |
 | `make eco-flat-timing` | flat timing over P9 and T12, into `build/eco-flat` |
+| `make eco-scan-shift` | every scan chain of P9 and T12 flushed in their final netlists, into `build/eco-scan` (outside CI) |
 | `make eco-idle-power` | the idle power ratio over P9's and T12's final netlists (outside CI) |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, with a manifest |
 | `make handoff-timing` | each hand-off SDC read with only the hand-off views in OpenROAD's STA at SS and FF, set against the sign-off runs |
