@@ -24,6 +24,8 @@ by those of `08e794f` (`make eco-layout-loden_lsw`). Both are signed off under t
 `lsw_port-eco` and `loden_lsw-eco`: S23 on P9 at `f2d860d`, SIGNOFF PASS (29 checks), and S24 on
 T12 at `da7ff17`, SIGNOFF PASS (30 checks, its levels check reading S23, mutants 26 of 30).
 `signoff/pending` is empty. Only SIGNOFF PASS from the sign-off command counts as signed off.
+The ECO is not yet accepted: flat timing over P9 and T12 misses by 0.44 ps, and P9's edit
+breaks scan chain 3 of each partition (Open, below).
 The ECO's figures in the targets table come from S23, S24, P9 and T12 and from the commands
 named there, at the commits above or at `d8560f6` (`make eco-flat-timing`, `make eco-handoff`);
 figures of P8 and T11 are marked so.
@@ -31,7 +33,8 @@ figures of P8 and T11 are marked so.
 `make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
 and layouts (P8, T11). `make eco-handoff` writes the hand-off views of P9 and T12 into
 `build/eco-handoff`, whose manifest of commit `7c789a4` is `doc/handoff_manifest_eco.txt`. Continuous integration passed 22 of 22 steps from a fresh clone with an
-empty home folder at `d98000c` in 2,456 s; what CI runs since then is named under Open.
+empty home folder at `80d541b` in 2,144 s (earlier at `d98000c`); the commits after it change
+documents and add ECO targets to `make/eco_layout.mk`, which no CI step runs.
 
 Open (details and the known weaknesses in `doc/release_notes.rst`):
 
@@ -41,8 +44,8 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
   Mending it needs another layout round and sign-off of the top.
 - By the top's own bench alone, without the ECO's extra runs, S24's mutants figure is 83.3%
   (the sign-off command counts only that at a release); no release run of the ECO was made.
-- Not run on P9 and T12: `make eqcheck-LEVEL` (the sign-off runs'
-  equivalence and RTL checks stand for it); the hand-off SDCs'
+- Not run on P9 and T12: `make eqcheck-LEVEL`, which reads the released RTL in `rtl/` (the
+  sign-off runs' equivalence and RTL checks stand for it). The hand-off SDCs'
   shift figures and the top's output setup at FF stay unreconciled with sign-off, as on P8 and
   T11.
 - The ECO breaks scan chain 3 of each partition: P9's edit replaced the inverter after the
@@ -93,7 +96,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 | ECO edits against the mended RTL's synthesis | every register, macro input and output equal | partition 49 endpoints differing before, 0 after, over 8 x 64 random states; top 30 and 0 over 16 x 64 (a comparison, not a proof) | `make eco-layout` (`scripts/eco_patch.py`) |
 | timing paths from a reset pin to an output port | none | 0 (T11 had 2, from `hresetn`) | `make eco-reset-paths` on T12 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 4,577 s into the run | S24 |
-| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 2,456 s, flow figures of P8 and T11 | `bash .ci/run` at `d98000c` (earlier at `93eb1d4`) |
+| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, 2,144 s, flow figures of P8 and T11 | `bash .ci/run` at `80d541b` (earlier at `d98000c`) |
 | release bars of release 1.1 | SIGNOFF PASS | partition 29 checks, top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
 | hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path, on P9 and T12 and on P8 and T11 | `make eco-handoff-timing` (`80d541b`), `make handoff-timing` |
 
