@@ -208,8 +208,13 @@ latency-sim:
 
 # Standard-cell power with the links idle against full load, over both levels' final
 # netlists (limit 18%).
+IDLE_POWER_DIR ?= $(ROOT)/build/idle_power
 idle-power:
-	tools/idle_power.sh
+	IDLE_POWER_OUT=$(IDLE_POWER_DIR) \
+	  PORT_NETLIST=$(call results,lsw_port)/6_final.v PORT_SPEF=$(call results,lsw_port)/6_final.spef \
+	  PORT_VIEW=$(PORT_VIEWS)/lsw_port_slow.lib \
+	  TOP_NETLIST=$(call results,loden_lsw)/6_final.v TOP_SPEF=$(call results,loden_lsw)/6_final.spef \
+	  tools/idle_power.sh
 
 # PROTOCOL MODELS
 # Run outside CI; needs the rumur package.

@@ -119,18 +119,10 @@ eco-handoff eco-handoff-timing eco-handoff-manifest: eco-handoff%:
 eco-flat-timing:
 	$(ECO_LEVEL_MAKE) FLAT_DIR=$(ROOT)/build/eco-flat flat-timing
 
-# The idle power ratio over P9's and T12's final netlists, into build/eco-idle-power.
-.PHONY: eco-idle-power
+# The idle power ratio and the scan shift of P9 and T12, by the released targets.
+.PHONY: eco-idle-power eco-scan-shift
 eco-idle-power:
-	IDLE_POWER_OUT=$(ROOT)/build/eco-idle-power \
-	  PORT_NETLIST=$(call eco_results,lsw_port)/6_final.v PORT_SPEF=$(call eco_results,lsw_port)/6_final.spef \
-	  PORT_VIEW=$(ECO_PORT_VIEWS)/lsw_port_slow.lib \
-	  TOP_NETLIST=$(call eco_results,loden_lsw)/6_final.v TOP_SPEF=$(call eco_results,loden_lsw)/6_final.spef \
-	  tools/idle_power.sh
+	$(ECO_LEVEL_MAKE) IDLE_POWER_DIR=$(ROOT)/build/eco-idle-power idle-power
 
-# Every scan chain of P9 and T12 flushed in their final netlists, into build/eco-scan.
-.PHONY: eco-scan-shift
 eco-scan-shift:
-	SCAN_OUT=$(ROOT)/build/eco-scan THREADS=$(SCAN_THREADS) \
-	  PORT_NETLIST=$(call eco_results,lsw_port)/6_final.v TOP_NETLIST=$(call eco_results,loden_lsw)/6_final.v \
-	  $(ROOT)/scripts/scan_shift.sh lsw_port loden_lsw
+	$(ECO_LEVEL_MAKE) SCAN_DIR=$(ROOT)/build/eco-scan scan-shift

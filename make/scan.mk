@@ -20,4 +20,6 @@ scan-chains:
 # Every chain of both levels flushed at the shift period against its trace, the top with a
 # model of the partition's chains (about 16 and 11 minutes, so it runs outside CI).
 scan-shift:
-	SCAN_OUT=$(SCAN_DIR) THREADS=$(SCAN_THREADS) $(ROOT)/scripts/scan_shift.sh lsw_port loden_lsw
+	SCAN_OUT=$(SCAN_DIR) THREADS=$(SCAN_THREADS) \
+	  PORT_NETLIST=$(call results,lsw_port)/6_final.v TOP_NETLIST=$(call results,loden_lsw)/6_final.v \
+	  $(ROOT)/scripts/scan_shift.sh lsw_port loden_lsw
