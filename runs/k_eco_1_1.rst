@@ -279,6 +279,13 @@ mended RTL, ``lane_reset_link`` fails seeds 1 to 4 (2 or 3 failed checks each,
 configuration runs it as a fifth extra run (``+test=lane_reset_link +seed=4``),
 and ``signoff/pending`` was emptied before S24.
 
+A scratch copy of the run with the drain wait cut to nothing (not kept) shows
+both new checks fail when the counts are read too early, on seeds 1 and 3:
+"port 1 still sent frame blocks 1128.2 ns after its release" and "TX_FRAMES of
+port 1 rose by 145, far end 1 received 144, 0 closed before it bonded, 0 open
+then". The allowance for frames closed before the far end bonded was never
+used in seeds 1 to 4, and no run has seen it needed.
+
 S23: ``signoff run signoff/lsw_port_eco.toml -j 4 --record --out
 build/eco-signoff/lsw_port`` on P9 at ``f2d860d`` (the partition's bench and
 RTL copies are the same as at ``da7ff17``), the first run under the name
@@ -344,7 +351,10 @@ path is unchanged: seven hold buffers after the AND gate serve the hold of
 Flat timing reads the data path 12.7 ps slower than sign-off does (the flow's
 extraction against the command's). Not mended: a buffer between the
 synchronizer and the new load, or two fewer hold buffers on that net, would
-need another layout round and another sign-off of the top.
+need another layout round and another sign-off of the top. The miss is listed in
+``signoff/pending`` as ``flat/setup/func/SS`` at -0.44 ps; the flat gate then
+passes with "func/SS: setup WNS -0.44 ps, pending at -0.44 ps". On P8 and T11
+the row is met, which ``make flat-timing`` reports as a note.
 
 ``make eco-handoff`` (``d8560f6``) wrote the 27 hand-off files of P9 and T12 into
 ``build/eco-handoff``; the views are those that S23 and S24 read.
