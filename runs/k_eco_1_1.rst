@@ -362,7 +362,9 @@ Idle power over P9's and T12's final netlists (``tools/idle_power.sh`` with thei
 netlists, SPEF and view, the command that ``make eco-idle-power`` runs, at
 ``e88048e``): standard cells 47.227 mW busy and 7.770 mW idle in the partition,
 50.705 and 5.657 mW in the top, "idle power ratio 15.83 % with 8 partitions
-(limit 18 %): PASS" (15.82% on P8 and T11).
+(limit 18 %): PASS" (15.82% on P8 and T11). ``make eco-idle-power`` at
+``a61f48e``, which runs the released target on P9 and T12, gave the same
+15.83%.
 
 ``make eco-handoff-timing`` (``80d541b``) read each of the 8 SS and FF files with
 only the hand-off netlist, views and SPEF: all 8 gave the same figures as the

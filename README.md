@@ -79,7 +79,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 | static IR drop, partition | <= 0.5% | 0.41% on VDD, 0.39% on VSS | S23 |
 | static IR drop, top, fed at its bumps | <= 2.5% | 2.17% on VDD, 2.01% on VSS | S24 |
 | clock pin slew at TT | <= 60 ps | partition 28.1 ps, top 35.6 ps | S23, S24 |
-| idle standard-cell power | <= 18% of full load | 15.83% on P9 and T12 (partition alone 16.45%); 15.82% on P8 and T11 | `tools/idle_power.sh` on P9 and T12, as `make eco-idle-power` runs it; `make idle-power` on P8 and T11 |
+| idle standard-cell power | <= 18% of full load | 15.83% on P9 and T12 (partition alone 16.45%); 15.82% on P8 and T11 | `make eco-idle-power` (`a61f48e`); `make idle-power` on P8 and T11 |
 | payload per port, workload | >= 190 Gb/s | partition 197.84 Gb/s, top 197.53 Gb/s | S23, S24 |
 | ingress SRAM read to egress write | <= 8 cycles | 6 | `make latency-sim` (released RTL) |
 | NFC pause decoded to masked pop | <= 5 cycles | 4 | `make latency-sim` (released RTL) |
