@@ -106,6 +106,9 @@ cause and runs.
 
 Both levels after the ECO are signed off: S23 on P9 (SIGNOFF PASS, 29 checks)
 and S24 on T12 (SIGNOFF PASS, 30 checks, its levels check reading S23). The
+ECO is not yet accepted: flat timing over P9 and T12 misses by 0.44 ps (pending
+row ``flat/setup/func/SS``), and the partition's edit breaks its scan chain 3
+(both under the known weaknesses below). The
 layouts are made by ``make eco-layout`` and signed off by ``make eco-signoff``
 (``signoff/LEVEL_eco.toml``, run names ``lsw_port-eco`` and ``loden_lsw-eco``).
 The partition's ECO ran with the scripts of commit ``90b184e`` and the top's
