@@ -320,7 +320,13 @@ Block lock, bonding and idles
   active lane, or a change of the lane count ends the alignment, and the port
   aligns again. Rows are passed on only while the port is aligned.
 * The link of a port is up while its lane side is out of reset and every active
-  lane is locked and the lanes are aligned.
+  lane is locked and the lanes are aligned. A loss of alignment for one lane
+  cycle does not reach the core: a frame being sent goes on, and ``nfc_pause``
+  stands. The core also keeps the link up until it has read the rows received
+  before a loss (at most the receive row FIFO's eight rows, one window of three
+  lanes every one or two core cycles), so a longer loss that ends first does
+  not reach it either: up to 48 core cycles (about 14 lane cycles) at eight
+  lanes.
 * While idle blocks with the NR bit arrive from the far end (seen on any
   active, locked lane in the last 64 lane cycles, before deskew), every row
   whose count from the lane reset is 15 mod 16 is a CB row, inside frames too,

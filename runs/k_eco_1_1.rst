@@ -54,6 +54,22 @@ reframer's deepest paths. Registering the flag alone kept timing but failed the
 separator run at phase 0, which showed that the pointer and the level change at
 the same lane edge; the lane-side register closed that.
 
+The mend has a second effect, which the interface specification ("Block lock,
+bonding and idles") now states: since the level that crosses is the lane
+side's link ORed with its value one lane cycle before, a loss of alignment for
+one lane cycle never reaches the core, so a frame being sent is not cut and a
+pause stands. On the RTL of release 1.1 both followed the older text (the frame
+was cut and counted in DROPS, the pause cleared). No data is lost: the frame
+reaches the far end whole. The bound of a longer hidden loss is read from the
+RTL, not simulated: the core's link stays up while ``rows_held`` is set, that
+is until the receive row FIFO has been read empty; the FIFO holds eight rows,
+the reframer takes one window of three lanes a cycle unless its output words
+are full (``filled`` = 3, after which a word drains in the next cycle, and one
+window adds at most two words), so a row of eight lanes takes at most six core
+cycles and eight rows 48. The link level and the FIFO's write pointer each
+cross through two core-clock stages, so the bound holds to within a core cycle
+or two.
+
 Bench runs
 ----------
 
