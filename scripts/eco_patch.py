@@ -195,13 +195,42 @@ def edit_port(model, synthesized):
         raise SystemExit(f"eco: the link synchronizer's output feeds {inverters}, not one inverter")
     inverter = inverters[0]
     link = model.netlist.instances[inverter][1]["Y"]
+    scan_inputs = scan_inputs_after(model.netlist, sync_n)
     model.remove(inverter)
     model.add("eco_rows_held_d", "INVx1_ASAP7_75t_R", {"A": empty_net, "Y": "eco_rows_held_next"})
     model.add("rows_held$_DFF_P_", "DFFHQNx1_ASAP7_75t_R",
               {"CLK": model.netlist.instances[sync][1]["CLK"], "D": "eco_rows_held_next", "QN": "eco_rows_held_n"})
     model.add("eco_link_up_core", "NAND2x2_ASAP7_75t_L", {"A": sync_n, "B": "eco_rows_held_n", "Y": link})
     places = {"eco_link_up_core": inverter, "eco_rows_held_d": inverter, "rows_held$_DFF_P_": sync}
+    # The scan chain leaves the synchronizer through the gates that now take the row FIFO's
+    # state too: its scan inputs take the synchronizer's own output through a buffer instead.
+    if not scan_inputs:
+        raise SystemExit("eco: no scan input follows the link synchronizer")
+    model.add("eco_scan_link", "BUFx2_ASAP7_75t_R", {"A": sync_n, "Y": "eco_scan_link_y"})
+    places["eco_scan_link"] = scan_inputs[0][0]
+    for instance, pin in scan_inputs:
+        model.connect(instance, pin, "eco_scan_link_y")
     return edit_by_cones(model, synthesized, places)
+
+
+def scan_inputs_after(netlist, net):
+    """Scan inputs that NET reaches through buffers and inverters, each of which must see the
+    value of NET itself (an even number of inversions)."""
+    found, queue, seen = [], [(net, False)], set()
+    while queue:
+        current, inverted = queue.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for name, pin in sorted(netlist.loads.get(current, [])):
+            cell, pins = netlist.instances[name]
+            if pin == "SI":
+                if inverted:
+                    raise SystemExit(f"eco: scan input of {name} sees the link level inverted")
+                found.append((name, pin))
+            elif cell.startswith(("BUF", "INV")):
+                queue.append((pins["Y"], inverted ^ cell.startswith("INV")))
+    return found
 
 
 def self_check(value, what):
@@ -252,14 +281,28 @@ def edit_by_cones(model, synthesized, places):
             index.setdefault(key_of[net], net)
     signature = lambda net: tuple(values.get(net, 0) for values in source_values)
 
-    copied, inverters = {}, {}
+    copied, inverters, taps = {}, {}, {}
+
+    def tap(net):
+        """A register's output as a new cone reads it: through a buffer beside the register, so
+        that the register's own paths gain one pin of load and no wire to a distant cone."""
+        name, _ = target.driver[net]
+        if "QN" not in target.instances[name][1]:
+            return net
+        if net not in taps:
+            counter[0] += 1
+            instance, output = f"eco_cone_{counter[0]}", f"eco_cone_{counter[0]}_y"
+            model.add(instance, "BUFx2_ASAP7_75t_R", {"A": net, "Y": output})
+            places[instance] = name
+            taps[net] = output
+        return taps[net]
 
     def copy(net, anchor):
         if net in copied:
             return copied[net]
         key = signature(net)
         if key in index:
-            return index[key]
+            return tap(index[key])
         if net not in source.driver and net in target.ports:
             return net
         name, pin = source.driver[net]

@@ -24,5 +24,5 @@ plusargs = ["+test=separator_ready +seed=1"]
 [frozen]
 start = "$build/lsw_port/final/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_070253_"]
+except = ["_070253_", "_088789_"]
 reason = "the ECO on release 1.1 replaces the inverter after the link level's synchronizer with a gate that also takes the row FIFO's state"
