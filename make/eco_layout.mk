@@ -126,3 +126,28 @@ eco-idle-power:
 
 eco-scan-shift:
 	$(ECO_LEVEL_MAKE) SCAN_DIR=$(ROOT)/build/eco-scan scan-shift
+
+# PICTURE
+# Each level's final layout after the ECO with the cells that the ECO added marked, drawn
+# from its final DEF and the list of added cells in the ECO round's log.
+ECO_MARK_lsw_port := 4
+ECO_MARK_loden_lsw := 25
+ECO_PICTURE_LEFS_lsw_port := $(MACRO_LEFS)
+ECO_PICTURE_LEFS_loden_lsw := $(MACRO_LEFS) $(ECO_PORT_VIEWS)/lsw_port.lef
+
+define eco_picture_rule
+$(ROOT)/runs/eco_$(1).png: $(ECO_LAYOUT_DIR)/$(1)/final/6_final.def $(ROOT)/flow/scripts/eco_picture.tcl
+	mkdir -p $(ROOT)/build/eco-pictures/$(1)
+	sed -n 's/^eco cell \([^ ]*\) .*/\1/p' $(ECO_LAYOUT_DIR)/$(1)/logs/asap7/$(1)/base/eco_layout.log \
+	  > $(ROOT)/build/eco-pictures/$(1)/cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(ECO_PICTURE_LEFS_$(1))" \
+	  DEF_FILE=$$< ECO_CELLS=$(ROOT)/build/eco-pictures/$(1)/cells.txt ECO_MARK=$(ECO_MARK_$(1)) \
+	  PICTURE_SIZE=$$(PICTURE_SIZE) ECO_PICTURE=$$@ \
+	  $(PICTURE_TOOL) -exit $(ROOT)/flow/scripts/eco_picture.tcl > $(ROOT)/build/eco-pictures/$(1)/picture.log 2>&1 \
+	  || (tail -20 $(ROOT)/build/eco-pictures/$(1)/picture.log; rm -f $$@; exit 1)
+	grep '^eco picture' $(ROOT)/build/eco-pictures/$(1)/picture.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_picture_rule,$(level))))
+
+.PHONY: eco-pictures
+eco-pictures: $(LEVELS:%=$(ROOT)/runs/eco_%.png)
