@@ -226,8 +226,11 @@ model:
 # The netlist is made again with its synthesis stages kept, which the proof against the RTL
 # needs, and must equal the flow's. The final netlist is then proved equal to it, register
 # by register.
+EQCHECK_DIR ?= $(ROOT)/build/eqcheck
+EQCHECK_RTL ?= $(ROOT)/rtl
+
 define eqcheck_rule
-$(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_hints.tcl \
+$(EQCHECK_DIR)/$(1)_synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_hints.tcl \
 		$(filter %.lib,$(MACRO_LIBS_$(1)))
 	mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) NUM_CORES=$(THREADS) \
@@ -238,10 +241,10 @@ $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v: $(SOURCES_$(1)) $(ROOT)/constraint
 	$(SYNTH_HINTS_COMMAND) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 
 .PHONY: eqcheck-$(1)
-eqcheck-$(1): $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v
-	tools/eqcheck.sh $(1) $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v
-	cmp $(ROOT)/build/eqcheck/$(1)_synth/1_2_yosys.v $(BUILD_$(1))/synth/1_2_yosys.v
-	tools/eqcheck.sh $(1) $(call results,$(1))/6_final.v $(BUILD_$(1))/synth/1_2_yosys.v
+eqcheck-$(1): $(EQCHECK_DIR)/$(1)_synth/1_2_yosys.v
+	EQCHECK_DIR=$(EQCHECK_DIR) EQCHECK_RTL=$(EQCHECK_RTL) tools/eqcheck.sh $(1) $(EQCHECK_DIR)/$(1)_synth/1_2_yosys.v
+	cmp $(EQCHECK_DIR)/$(1)_synth/1_2_yosys.v $(BUILD_$(1))/synth/1_2_yosys.v
+	EQCHECK_DIR=$(EQCHECK_DIR) EQCHECK_RTL=$(EQCHECK_RTL) tools/eqcheck.sh $(1) $(call results,$(1))/6_final.v $(BUILD_$(1))/synth/1_2_yosys.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rule,$(level))))
 

@@ -43,7 +43,11 @@ liberty+=("$libraries/fakeregfile_128x64.lib" "$libraries/fakeregfile_64x64.lib"
 # The checker refuses paths through the build link and inputs in its own folder, so it runs
 # in the real folder with every input one level below.
 build=$(readlink -f "$root/build")
-work=$build/eqcheck/$level${golden:+_netlists}
+# EQCHECK_DIR and EQCHECK_RTL name another work folder and RTL folder (the ECO's copy).
+eqcheck_dir=$(readlink -f "${EQCHECK_DIR:-$build/eqcheck}")
+rtl_dir=$(readlink -f "${EQCHECK_RTL:-$root/rtl}")
+ls "$rtl_dir"/*.v > /dev/null 2>&1 || { echo "eqcheck $level: FAIL, no RTL in $rtl_dir"; exit 1; }
+work=$eqcheck_dir/$level${golden:+_netlists}
 inputs=$work/inputs
 rm -rf "$inputs"
 mkdir -p "$inputs"
@@ -109,7 +113,7 @@ if [ -z "$golden" ]; then
 # that they ask for join the job. The checker believes nothing in them, so older hints only
 # slow it down.
 hints=${EQCHECK_HINTS:-$build/$level/synth/hints}
-[ -f "$hints/hints.lec" ] || hints=$build/eqcheck/${level}_synth/hints
+[ -f "$hints/hints.lec" ] || hints=$eqcheck_dir/${level}_synth/hints
 hint_keys=()
 if [ -f "$hints/hints.lec" ]; then
   cp -rl "$hints" "$inputs/hints" 2>/dev/null || cp -r "$hints" "$inputs/hints"
@@ -124,7 +128,7 @@ lib_options=()
 for file in "${liberty[@]}"; do lib_options+=(--lib "$file"); done
 "$synth_tool" ref --top "$level" "${lib_options[@]}" "${blackboxes[@]}" "${remove_port[@]}" \
   --ignore-assertions --findings "$inputs/findings.txt" -o "$inputs/reference.v" \
-  "$root"/rtl/*.v > "$work/reference.log" 2>&1 \
+  "$rtl_dir"/*.v > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; echo "eqcheck $level: FAIL, no reference"; exit 1; }
 
 # JOB
