@@ -6,8 +6,10 @@
 # applies them to the released routed database (5_2_route.odb), legalizes the new cells
 # alone, routes the changed nets again, and the flow's finishing steps write the final
 # database, netlist, parasitics and GDS. Those steps read the level's constraints again,
-# since the SDC that the flow wrote names a register by a name that the ECO can change. Each level is built under ECO_LAYOUT_DIR/LEVEL,
-# the partition first, since the top reads its views and GDS. Not part of CI.
+# since the SDC that the flow wrote names a register by a name that the ECO can change, so
+# their own timing report lacks the port budgets of the built tree and is not a figure of
+# the layout (the flow gate's is). Each level is built under ECO_LAYOUT_DIR/LEVEL, the
+# partition first, since the top reads its views and GDS. Not part of CI.
 #
 #   make eco-layout             both levels, then their views and final DEF
 #   make eco-layout-lsw_port    the partition alone
@@ -102,13 +104,13 @@ eco-signoff: eco-signoff-src
 	signoff run signoff/loden_lsw_eco.toml -j $(SIGNOFF_THREADS_loden_lsw) --record --out build/eco-signoff/loden_lsw
 
 # HAND-OFF AND FLAT TIMING AFTER THE ECO
-# The rules of make/handoff.mk and make/flat.mk, run on the ECO's layouts (P9 and T12) into
+# The rules of make/handoff.mk and make/flat.mk, run on the ECO's layouts (P10 and T13) into
 # folders of their own; the hand-off timing is set against the ECO's sign-off runs.
 # make eco-handoff-manifest keeps the manifest of a clean tree in doc/handoff_manifest_eco.txt.
 ECO_LEVEL_MAKE = $(MAKE) BUILD_lsw_port=$(ECO_LAYOUT_DIR)/lsw_port BUILD_loden_lsw=$(ECO_LAYOUT_DIR)/loden_lsw \
 	PORT_VIEWS=$(ECO_PORT_VIEWS)
 ECO_HANDOFF_MAKE = $(ECO_LEVEL_MAKE) HANDOFF_DIR=$(ROOT)/build/eco-handoff HANDOFF_WORK=$(ROOT)/build/eco-handoff-work \
-	HANDOFF_LAYOUT_lsw_port=P9 HANDOFF_LAYOUT_loden_lsw=T12 HANDOFF_SIGNOFF=$(ROOT)/build/eco-signoff \
+	HANDOFF_LAYOUT_lsw_port=P10 HANDOFF_LAYOUT_loden_lsw=T13 HANDOFF_SIGNOFF=$(ROOT)/build/eco-signoff \
 	HANDOFF_TIMING_DIR=$(ROOT)/build/eco-handoff-timing/$(HANDOFF_PARASITICS) \
 	HANDOFF_MANIFEST_COPY=$(ROOT)/doc/handoff_manifest_eco.txt
 
@@ -119,7 +121,7 @@ eco-handoff eco-handoff-timing eco-handoff-manifest: eco-handoff%:
 eco-flat-timing:
 	$(ECO_LEVEL_MAKE) FLAT_DIR=$(ROOT)/build/eco-flat flat-timing
 
-# The idle power ratio and the scan shift of P9 and T12, by the released targets.
+# The idle power ratio and the scan shift of P10 and T13, by the released targets.
 .PHONY: eco-idle-power eco-scan-shift
 eco-idle-power:
 	$(ECO_LEVEL_MAKE) IDLE_POWER_DIR=$(ROOT)/build/eco-idle-power idle-power

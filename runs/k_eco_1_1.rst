@@ -4,8 +4,10 @@ ECO 1 on release 1.1: word width, link loss, lane count, bus reset
 Four faults were found in the RTL of release 1.1, three of them at the top's
 pins and one a timing hazard. The RTL is frozen, so all four are mended at once
 as one ECO: RTL and bench patches under ``eco/`` applied to a copy, and edits
-scripted on the released routed databases P8 and T11, which gives the layouts
-P9 and T12.
+scripted on the released routed databases P8 and T11. The first round gave the
+layouts P9 and T12, whose partition edit broke a scan chain and whose top missed
+flat timing by 0.44 ps; the second round, from the same databases, gives P10
+and T13, which this record ends with.
 
 Faults and mends
 ----------------
@@ -427,4 +429,108 @@ the released inverter on the scan path and give only the functional loads to
 the NAND, which means a new partition layout, the top again on its views, and
 both sign-offs. The top's chains were not traced, since their check needs the
 partition's chain table.
+
+Second round: P10 and T13
+-------------------------
+
+Both misses above came from the edit script, not from the RTL, so the second
+round starts again from P8 and T11 with two changes to ``scripts/eco_patch.py``
+(``5621b06``):
+
+* The partition edit finds the scan inputs that the link synchronizer's output
+  reaches through buffers and inverters, each with an even number of
+  inversions, and drives them from a new buffer of the synchronizer's own
+  output (``eco_scan_link``, one scan input: that of
+  ``u_rx_core.u_nfc_rx.pending[3]``). The functional loads take the NAND as
+  before.
+* A cone that reads a register's output now reads it through one BUFx2 placed
+  beside the register, so that the register's released paths gain one input pin
+  and no wire to a distant cone: 13 such buffers in the partition, 48 at the
+  top, among them one on the core reset synchronizer's output.
+
+The partition's edit is now also the one that the scripts at ``08e794f`` and
+later make (the link register's input cone copied whole), so P10 comes from the
+current scripts and the frozen check's except list names the second removed
+gate, ``_088789_``, the old driver of that register's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - endpoints differing before / after the edits
+     - cells added
+     - cells removed
+     - nets routed again
+     - router violations
+     - flow gate setup / hold
+   * - ``lsw_port`` (P10 from P8)
+     - 52 / 0 (16 x 64 states)
+     - 41
+     - 2
+     - 64
+     - 0
+     - +15.76 ps / +11.26 ps (P9 +16.46 / +15.83)
+   * - ``loden_lsw`` (T13 from T11, P10's views)
+     - 30 / 0 (16 x 64 states)
+     - 220 (149 copied or tapping, 3 registers, 68 repair buffers)
+     - 158
+     - 486
+     - 0
+     - +16.67 ps / +9.45 ps (T12 -0.49 / +9.45, T11 +16.72 / +9.45)
+
+The flow-gate figures are ``make flow-gate-LEVEL`` on each final database with
+the level's constraints and the tree's clocks propagated (a scratch build
+folder holding only ``6_final.odb`` and its SPEF). The figures in the first
+round's table above are those of the flow's own finish report, which the ECO
+round runs on the level's plain constraints; in this round that report reads
+-229.72 / -222.00 ps in the partition and -132.70 / -376.88 ps at the top, all
+on scan and bus ports, whose budgets against the built tree it then lacks, so it
+is not used. The flow gate on T12 gives -0.49 ps, the flat miss seen above.
+Each round of either level took under two minutes of layout work.
+
+Checks over P10 and T13 before their sign-off:
+
+* ``make eco-flat-timing`` (``01fd631``): func/SS setup +15.76 ps, hold +21.39
+  ps; func/FF +170.55 / +9.45; shift/SS +50.02 / +21.39; shift/FF +389.97 /
+  +9.45; skew 48.18 ps at SS and 43.39 ps at FF over 104,386 registers,
+  insertion 565.73 to 613.92 ps at SS. The path that missed on T12 is a released
+  path again; the worst at SS is now inside each partition, from the ECO's
+  ``rows_held`` to the reframer's drop count. ``flat gate: PASS``, and the
+  pending row ``flat/setup/func/SS`` is gone (``988d2e1``).
+* ``make eco-scan-shift``: "scan chains: 22 passed, 0 failed"; the partition's
+  five chains (2,960 flops each in four, 9,719 in the lane chain) and the
+  top's 17 (13,045 each, with their four partition chains in order). The
+  tracer counts 6 flops without scan in the partition and 7 at the top: the
+  ECO's new registers are on no chain.
+* ``make eco-idle-power``: standard cells 47.229 mW busy and 7.770 mW idle in
+  the partition, 50.706 and 5.657 mW in the top, "idle power ratio 15.83 % with
+  8 partitions (limit 18 %): PASS".
+* ``make eco-eqcheck-LEVEL`` (``1cb37a6``): the mended RTL equals its synthesis
+  and the final netlist at both levels (lsw_port 32 s and 35 s, loden_lsw 6 s
+  and 22 s). The final netlist is proved against the RTL, since the
+  register-by-register comparison against the new synthesis stops on four
+  clock gates that the new synthesis adds and the edited layout lacks.
+* ``make eco-pictures``: ``runs/eco_lsw_port.png`` and ``runs/eco_loden_lsw.png``
+  mark the added cells.
+
+S25: ``signoff run signoff/lsw_port_eco.toml -j 4 --record --out
+build/eco-signoff/lsw_port`` on P10, with the tree as committed at ``5621b06``.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 245 s
+           note: placement: frozen.except allows 2 changes
+   PASS  slack        42 of 42 items passed, 1286 s
+   PASS  equiv        6 of 6 items passed, 1452 s
+   PASS  drc          3 of 3 items passed, 2726 s
+   PASS  gatesim      24 of 24 items passed, 2818 s
+   PASS  mutants      2 of 2 items passed, 3200 s
+   SIGNOFF PASS lsw_port-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +23.2 ps at SS (S23 +23.9), hold +10.6 ps at FF (S23 +16.3) on the new
+scan path, from ``u_lane_to_core.stage2[1]`` through ``eco_scan_link`` to the
+scan input of ``u_rx_core.u_nfc_rx.pending[3]``; IR drop 0.413%, clock pin slew
+28.1 ps, payload 197.84 Gb/s, coverage 99.2% and 97.8%, mutants 27 of 30 and 18
+of 20 (90% each by the partition's own bench alone) with S23's survivors; 41
+cells added, 2 removed, 77 nets routed again in the frozen check's count.
 

@@ -468,7 +468,7 @@ named in the last column.
      - ECO 1 on P8 (5 cells added, 1 removed, 14 nets routed again)
      - +16.46
      - 0
-     - +15.94
+     - +15.83
      - n/a
      - 0
      - 86,973 (P8's, 5 added, 1 removed)
@@ -477,12 +477,34 @@ named in the last column.
    * - T12
      - ``loden_lsw``
      - ECO 1 on T11, P9 views (173 cells added, 158 removed, 439 nets routed again)
-     - +20.44
-     - 0
-     - +21.24
+     - -0.49
+     - -0.0005
+     - +9.45
      - n/a
      - 0
      - 100,836 (T11's, 173 added, 158 removed)
+     - n/a
+     - ``k_eco_1_1.rst``
+   * - P10
+     - ``lsw_port``
+     - ECO 1 on P8 again, second round (41 cells added, 2 removed, 64 nets routed again)
+     - +15.76
+     - 0
+     - +11.26
+     - n/a
+     - 0
+     - 86,973 (P8's, 41 added, 2 removed)
+     - n/a
+     - ``k_eco_1_1.rst``
+   * - T13
+     - ``loden_lsw``
+     - ECO 1 on T11 again, P10 views (220 cells added, 158 removed, 486 nets routed again)
+     - +16.67
+     - 0
+     - +9.45
+     - n/a
+     - 0
+     - 100,836 (T11's, 220 added, 158 removed)
      - n/a
      - ``k_eco_1_1.rst``
    * - S21
@@ -528,4 +550,15 @@ named in the last column.
      - 0 (drc)
      - 33,764 (synthesis)
      - 9,972
+     - ``k_eco_1_1.rst``
+   * - S25
+     - ``lsw_port-eco``
+     - whole sign-off of P10 after ECO 1, PASS (29 checks)
+     - +23.2
+     - n/a
+     - +10.6
+     - n/a
+     - 0 (drc)
+     - 65,989 (synthesis)
+     - 14,638
      - ``k_eco_1_1.rst``
