@@ -20,9 +20,10 @@ timescale = "1ns/1ps"
 plusargs = ["+test=separator_ready +seed=1"]
 
 # Nothing of the released layout moves: the ECO adds cells and wires, and removes only the
-# inverter that the link level's gate replaces.
+# inverter that the link level's gate replaces and the gate that fed the lane-side link
+# register, whose input cone is copied new (scripts/eco_patch.py's log, lines 'remove').
 [frozen]
 start = "$build/lsw_port/final/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = ["_070253_", "_088789_"]
-reason = "the ECO on release 1.1 replaces the inverter after the link level's synchronizer with a gate that also takes the row FIFO's state"
+reason = "the ECO on release 1.1 replaces the inverter after the link level's synchronizer with a gate that also takes the row FIFO's state, and gives the lane-side link register a new input cone"
