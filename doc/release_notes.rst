@@ -79,16 +79,20 @@ ECO 1 on release 1.1
 
 Four faults in the RTL of release 1.1 are mended at once, as RTL patches under
 ``eco/`` applied to a copy of the frozen RTL and as scripted edits of the
-released routed databases, which give the layouts P9 (``lsw_port``, from P8)
-and T12 (``loden_lsw``, from T11). ``runs/k_eco_1_1.rst`` gives each fault's
-cause and runs.
+released routed databases, which give the layouts P10 (``lsw_port``, from P8)
+and T13 (``loden_lsw``, from T11). ``runs/k_eco_1_1.rst`` gives each fault's
+cause and runs, and the first round of edits (P9, T12), which the second
+replaces.
 
 * ``WORD_BITS`` now reaches the partitions (``eco/0003``), and the interface
   specification allows 256 bits alone, the only width at which its rules hold.
 * The link level crossed to the core falls one lane cycle after the lane
   side's, and the core sees the link down only once the receive row FIFO has
   been empty for a cycle, so a frame whose separator arrives as
-  ``phy_rx_ready`` falls is forwarded (``eco/0004``).
+  ``phy_rx_ready`` falls is forwarded (``eco/0004``). So a loss of alignment
+  for one lane cycle no longer cuts a frame being sent or ends a pause, and a
+  longer one does not while the core still reads the rows received before it
+  (interface specification, "Block lock, bonding and idles").
 * A core reset alone keeps every port's lane count, so links at one, two or
   four lanes stay up through it (``eco/0005``).
 * ``ahb_hreadyout`` and ``ahb_hresp`` take the bus reset at an ``hclk`` edge,
@@ -104,18 +108,16 @@ cause and runs.
   receiver is aligned again; it covers the reset value of the ECO's lane-side
   link register.
 
-Both levels after the ECO are signed off: S23 on P9 (SIGNOFF PASS, 29 checks)
-and S24 on T12 (SIGNOFF PASS, 30 checks, its levels check reading S23). The
-ECO is not yet accepted: flat timing over P9 and T12 misses by 0.44 ps (pending
-row ``flat/setup/func/SS``), and the partition's edit breaks its scan chain 3
-(both under the known weaknesses below). The
-layouts are made by ``make eco-layout`` and signed off by ``make eco-signoff``
+Both levels after the ECO are signed off: S25 on P10 (SIGNOFF PASS, 29 checks)
+and S26 on T13 (SIGNOFF PASS, its levels check reading S25). Flat timing over
+P10 and T13 meets every mode and corner (``make eco-flat-timing``), every scan
+chain of both levels shifts (``make eco-scan-shift``), the idle power ratio is
+15.83%, and the mended RTL is proved equal to each level's final netlist
+(``make eco-eqcheck-LEVEL``). The layouts are made by ``make eco-layout`` with
+the scripts of commit ``5621b06`` and signed off by ``make eco-signoff``
 (``signoff/LEVEL_eco.toml``, run names ``lsw_port-eco`` and ``loden_lsw-eco``).
-The partition's ECO ran with the scripts of commit ``90b184e`` and the top's
-with those of ``08e794f``; the later scripts copy the partition's changed cone
-whole, so P9 is made with those of ``90b184e``. S23 ran at ``f2d860d`` and S24
-at ``da7ff17``. ``make eco-handoff`` writes the hand-off views of P9 and T12
-into ``build/eco-handoff``; ``make handoff`` still writes those of P8 and T11.
+``make eco-handoff`` writes the hand-off views of P10 and T13 into
+``build/eco-handoff``; ``make handoff`` still writes those of P8 and T11.
 These steps are not part of CI or of ``make signoff``, which still build and
 sign off the released RTL.
 
@@ -242,21 +244,13 @@ Design
   differs from the specification's; no other width was tried.
 * The flops that the ECO adds (two in each partition, three in the spine) are
   on no scan chain.
-* The ECO breaks scan chain 3 of every partition: the edit replaces the
-  inverter after the link synchronizer, which also carried that chain, with a
-  NAND gate whose other input, the new ``rows_held`` register, is outside any
-  chain and follows the receive row FIFO in shift too. ``make eco-scan-shift``
-  fails at the chain trace. The top's chains were not traced on T12.
-* Flat timing over P9 and T12 (``make eco-flat-timing``) misses setup at SS by
-  0.44 ps on one path, from the core reset synchronizer to an input station's
-  descriptor, which sign-off meets by +11.4 ps. The ECO's cone for the
-  configuration copy's lane counts loads that synchronizer's output without a
-  buffer (4.87 fF instead of 1.67 fF), which costs the path 34 ps against T11.
-  A buffer there needs another layout round of the top.
-* By the top's own bench alone, without the ECO's extra runs, S24's mutants
-  figure is 83.3%, since survivor 19 is caught only by the extra run
-  ``lane_reset_link``. The sign-off command counts only the design's own bench
-  at a release, and no release run of the ECO was made.
+* The partition's hold after the ECO is +10.6 ps (S25), on the scan path that
+  the ECO gives chain 3 from the link synchronizer to the next scan flop
+  through one buffer (S23 on P9: +16.3 ps).
+* By the top's own bench alone, without the ECO's extra runs, the top's
+  mutants figure after the ECO is 83.3%, since survivor 19 is caught only by
+  the extra run ``lane_reset_link``. The sign-off command counts only the
+  design's own bench at a release, and no release run of the ECO was made.
 * The row FIFOs hold their rows in flops without clock gates of their own, so
   each row bit holds through a multiplexer (about 4,200 hold multiplexers in
   each FIFO).

@@ -534,3 +534,54 @@ scan input of ``u_rx_core.u_nfc_rx.pending[3]``; IR drop 0.413%, clock pin slew
 of 20 (90% each by the partition's own bench alone) with S23's survivors; 41
 cells added, 2 removed, 77 nets routed again in the frozen check's count.
 
+S26: ``signoff run signoff/loden_lsw_eco.toml -j 8 --record --out
+build/eco-signoff/loden_lsw`` on T13 at ``1cb37a6``, its levels check reading
+S25.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  frozen       5 of 5 items passed, 377 s
+           note: placement: frozen.except allows 174 changes
+   PASS  slack        42 of 42 items passed, 847 s
+   PASS  bench        24 of 24 items passed, 1372 s
+   PASS  gatesim      24 of 24 items passed, 2054 s
+   PASS  mutants      2 of 2 items passed, 3989 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   PASS  sdc          29 of 29 items passed, 5251 s
+   PASS  drc          3 of 3 items passed, 6374 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS loden_lsw-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +21.2 ps at SS, on ``u_spine.u_counters.rx_frame[5]`` to a port counter,
+as in S18 (S24 +11.4 ps on the core reset path, which the tap buffer mends),
+hold +10.1 ps at FF, IR drop 2.17% on VDD and 2.01% on VSS, clock pin slew
+35.6 ps, payload 197.53 Gb/s, coverage 99.3% of lines and 98.4% of branches,
+24 of 24 gate-level runs, equivalence of all 10,053 registers and 4,322 outputs,
+mutants 26 of 30 and controls 17 of 20 with S24's survivors (4, 13, 15, 22;
+100, 105, 107), 236 cells added and 174 removed against T11 in the frozen
+check's count, 492 nets routed again. By the top's own bench alone the mutants
+figure is 83.3%, as in S24; no release run of the ECO was made.
+
+``make eco-reset-paths`` on T13: no path from ``hresetn`` or ``core_rst_n`` to
+an output port. ``make eco-handoff`` wrote the 27 hand-off files of P10 and
+T13.
+``make eco-handoff-timing`` read each of the 8 SS and FF files with only the
+hand-off netlist, views and SPEF: all 8 gave the same figures, line for line,
+as the project's own constraints in the same session. Against S25 and S26
+(hand-off less sign-off, ps) the func figures differ as before, the flow's
+extraction against the command's:
+
+.. code-block:: text
+
+   lsw_port_func_slow    setup   16.02  23.22   -7.20   (P9 against S23: -7.21)
+   lsw_port_func_fast    hold    11.19  10.58   +0.61   (-1.04)
+   loden_lsw_func_slow   setup   16.80  21.17   -4.37   (T12 against S24: -6.09)
+   loden_lsw_func_fast   hold     9.45  10.08   -0.63   (-0.63)
+   loden_lsw_func_fast   output_setup  974.54  814.14  +160.40   (+187.33)
+   handoff-timing: 8 of 8 sessions read; 41 figures differ from the reference by over 1 ps
+
+The shift-mode rows and the top's output setup at FF stay unreconciled, as on
+P8 and T11.
+
