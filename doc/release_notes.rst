@@ -303,6 +303,10 @@ Verification
   sends no clock-compensation rows during the run. The 128-bit ``word_bits``
   run stands only in ``make eco-run``, since the sign-off command builds the
   default width.
+* The bound on a loss of alignment that the core does not see (up to 48 core
+  cycles at eight lanes, interface specification, "Block lock, bonding and
+  idles") is read from the RTL and not simulated: no run loses alignment for
+  two lane cycles or more while rows wait in the receive row FIFO.
 * The row-FIFO term of the XOFF marks (``row_level`` at ``ROW_MARK``) is not
   reached at the specified clocks, since the receive row FIFO never held more
   than one row in any partition run.
