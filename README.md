@@ -28,7 +28,7 @@ named there, run at `01fd631` to `1cb37a6` on those layouts; figures of P8 and T
 
 `make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
 and layouts (P8, T11). `make eco-handoff` writes the hand-off views of P10 and T13 into
-`build/eco-handoff`, whose manifest is `doc/handoff_manifest_eco.txt`. Continuous integration passed 22 of 22 steps from a fresh clone with an empty home folder at `1cb37a6` in about 2,195 s; the commits after it change documents, records, the ECO's make targets and a sign-off configuration of the ECO, which no CI step reads.
+`build/eco-handoff`, whose manifest is `doc/handoff_manifest_eco.txt`. Continuous integration passed 22 of 22 steps from a fresh clone with an empty home folder at `3e2a69d` in about 2,042 s (and at `1cb37a6` in about 2,195 s); the commit after it changes only this README.
 
 Open (details and the known weaknesses in `doc/release_notes.rst`):
 
@@ -76,7 +76,7 @@ Open (details and the known weaknesses in `doc/release_notes.rst`):
 | ECO edits against the mended RTL's synthesis | every register, macro input and output equal | partition 52 endpoints differing before, 0 after; top 30 and 0; over 16 x 64 random states (a comparison, not a proof) | `make eco-layout` (`scripts/eco_patch.py`) |
 | timing paths from a reset pin to an output port | none | 0 (T11 had 2, from `hresetn`) | `make eco-reset-paths` on T13 |
 | timing audit of the top (clocks, constrained, exceptions, sdc) | pass | pass at patience 9, ended 5,251 s into the run | S26 |
-| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, about 2,195 s, flow figures of P8 and T11 | `bash .ci/run` at `1cb37a6` (earlier at `80d541b`) |
+| continuous integration from a fresh clone, empty HOME | pass | 22 of 22 steps, about 2,042 s, flow figures of P8 and T11 | `bash .ci/run` at `3e2a69d` (earlier at `1cb37a6`, `80d541b`) |
 | release bars of release 1.1 | SIGNOFF PASS | partition 29 checks, top 30 checks, every recorded figure held, on P8 and T11 | S19, S20 |
 | hand-off SDCs read with only the hand-off views | same figures as the project's constraints | 8 of 8 sessions at SS and FF, path for path, on P10 and T13 and on P8 and T11 | `make eco-handoff-timing` (`1cb37a6` with S25 and S26), `make handoff-timing` |
 
