@@ -138,7 +138,8 @@ ECO_PICTURE_LEFS_lsw_port := $(MACRO_LEFS)
 ECO_PICTURE_LEFS_loden_lsw := $(MACRO_LEFS) $(ECO_PORT_VIEWS)/lsw_port.lef
 
 define eco_picture_rule
-$(ROOT)/runs/eco_$(1).png: $(ECO_LAYOUT_DIR)/$(1)/final/6_final.def $(ROOT)/flow/scripts/eco_picture.tcl
+$(ROOT)/runs/eco_$(1).png: $(ECO_LAYOUT_DIR)/$(1)/final/6_final.def $(ROOT)/flow/scripts/eco_picture.tcl \
+		$(ROOT)/flow/scripts/picture_layout.tcl
 	mkdir -p $(ROOT)/build/eco-pictures/$(1)
 	sed -n 's/^eco cell \([^ ]*\) .*/\1/p' $(ECO_LAYOUT_DIR)/$(1)/logs/asap7/$(1)/base/eco_layout.log \
 	  > $(ROOT)/build/eco-pictures/$(1)/cells.txt

@@ -5,7 +5,8 @@
 PICTURE_DIR ?= $(ROOT)/build/pictures
 PICTURE_OUT ?= $(ROOT)/runs
 PICTURE_SIZE := 1800
-PICTURE_SCRIPTS := $(ROOT)/flow/scripts/save_picture.tcl $(ROOT)/flow/scripts/picture_units.tcl
+PICTURE_SCRIPTS := $(ROOT)/flow/scripts/save_picture.tcl $(ROOT)/flow/scripts/picture_units.tcl \
+	$(ROOT)/flow/scripts/picture_layout.tcl
 PICTURE_KINDS := place congestion route
 
 define picture_rule

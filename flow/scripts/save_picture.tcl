@@ -1,19 +1,5 @@
 # LAYOUT
-read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-read_def $::env(DEF_FILE)
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_x0 [expr {[$die xMin] / double($dbu)}]
-set die_y0 [expr {[$die yMin] / double($dbu)}]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
+source [file join [file dirname [info script]] picture_layout.tcl]
 
 source [file join [file dirname [info script]] picture_units.tcl]
 
@@ -131,14 +117,6 @@ if {$line ne "end" || [llength $map_layers] == 0 \
 # MACRO OUTLINES
 # Wires hide the outlines that the viewer draws for macros, so in the routing view each
 # macro is traced again as a marker, which is drawn above everything.
-proc trace_box {category box} {
-  set corners [list [odb::new_Point [$box xMin] [$box yMin]] [odb::new_Point [$box xMax] [$box yMin]] \
-    [odb::new_Point [$box xMax] [$box yMax]] [odb::new_Point [$box xMin] [$box yMax]]]
-  set marker [odb::dbMarker_create $category]
-  foreach from $corners to [concat [lrange $corners 1 end] [lindex $corners 0]] {
-    $marker addShape [odb::new_Line $from $to]
-  }
-}
 
 set outlines [odb::dbMarkerCategory_createOrReplace $block "Macro outlines"]
 foreach inst [$block getInsts] {
@@ -149,8 +127,7 @@ foreach inst [$block getInsts] {
 
 # OVERFLOW MARKERS
 # A gcell whose usage exceeds its capacity on any layer gets a marker, since the heat map
-# takes all layers together and would hide one full layer among free ones. The marker is
-# traced as four lines, since this viewer's Tcl interface takes no rectangle shape.
+# takes all layers together and would hide one full layer among free ones.
 set overflow_markers [odb::dbMarkerCategory_createOrReplace $block "Global route overflow"]
 foreach key [array names overflow] {
   lassign [split $key ,] i j
@@ -159,13 +136,6 @@ foreach key [array names overflow] {
 }
 set overflow_gcells [array size overflow]
 puts "congestion map: layers $map_layers, $overflow_gcells gcells over capacity"
-
-# Every picture is saved with its long side at PICTURE_SIZE pixels.
-proc save_view {file area} {
-  lassign $area x0 y0 x1 y1
-  set width [expr {round($::env(PICTURE_SIZE) * min(1.0, ($x1 - $x0) / ($y1 - $y0)))}]
-  save_image -area $area -width $width $file
-}
 
 # Each view starts from layers and shapes alone.
 proc clear_view {} {
@@ -177,13 +147,7 @@ proc clear_view {} {
 }
 
 # LEGEND PANEL
-# Legend and notes stand in a panel of 600 pixels right of the die, in text of fixed
-# pixel size.
-set pixel [expr {max(($die_y1 - $die_y0) / $::env(PICTURE_SIZE), \
-  ($die_x1 - $die_x0) / ($::env(PICTURE_SIZE) - 600.0))}]
-set panel_area [list $die_x0 $die_y0 [expr {$die_x1 + 600 * $pixel}] $die_y1]
-set text_x [expr {$die_x1 + 40 * $pixel}]
-set text_gap [expr {36 * $pixel}]
+# Legend and notes stand in the panel right of the die (picture_layout.tcl).
 
 proc note {y text {color white} {size 20}} {
   global text_x
@@ -204,15 +168,7 @@ proc draw_pictures {} {
 
   gui::fit
 
-  # Macros without a hierarchical name are the partitions of the top, named in every view.
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string first . [$inst getName]] < 0} {
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      add_label -position [list $x $y] -color white -size 28 [$inst getName]
-    }
-  }
+  label_partitions
 
   # ROUTING
   # Signal wires on every layer in colours of our own, with the supply nets hidden and the
