@@ -28,7 +28,7 @@ named there, run at `01fd631` to `1cb37a6` on those layouts; figures of P8 and T
 
 `make signoff`, `make release`, `make handoff` and CI still build and judge the released RTL
 and layouts (P8, T11). `make eco-handoff` writes the hand-off views of P10 and T13 into
-`build/eco-handoff`, whose manifest is `doc/handoff_manifest_eco.txt`. Continuous integration passed 22 of 22 steps from a fresh clone with an empty home folder at `3e2a69d` in about 2,042 s (and at `1cb37a6` in about 2,195 s); the commit after it changes only this README.
+`build/eco-handoff`, whose manifest is `doc/handoff_manifest_eco.txt`. Continuous integration passed 22 of 22 steps from a fresh clone with an empty home folder at `3e2a69d` in about 2,042 s (and at `1cb37a6` in about 2,195 s); the commits after it change this README and the picture scripts (`make pictures`, `make eco-pictures`), which no CI step runs, and leave every picture byte for byte the same.
 
 Open (details and the known weaknesses in `doc/release_notes.rst`):
 
