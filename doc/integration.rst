@@ -551,8 +551,11 @@ inverters and lockup latches to its ``scan_out`` port, and at the top through
 each partition instance's scan pins, where it takes the partition's own traced
 chain. It writes each chain's length, polarity and sequence of partition
 chains, and fails if a chain breaks or forks, if a scan flop is on no chain, if
-a falling-edge flop follows a rising-edge one, or if a chain's clock or order
-of partition chains differs from the chain plan in ``tests/scan``.
+a flop without scan is not one that the chain plan in ``tests/scan`` lists as
+unscanned (or a listed one is not such a flop), if a falling-edge flop follows
+a rising-edge one, or if a chain's clock or order of partition chains differs
+from that plan. Each level's plan lists the two stages of each reset
+synchronizer.
 
 ``make scan-shift`` flushes every chain against that trace. The partition's run
 shifts its final netlist. At the top, the run uses the top's final netlist with

@@ -55,12 +55,24 @@ class Partition:
         return msb - position if msb >= lsb else msb + position
 
 
+# A flop's name as the RTL gives it: without the netlist's escape and synthesis's suffix.
+def register_name(instance):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", instance.lstrip("\\"))
+
+
 def read_plan(path):
+    """Chains by index, and the flops that are to have no scan (lines 'unscanned NAME')."""
     plan = {}
+    unscanned = set()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if not fields:
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "unscanned":
+                if len(fields) != 2:
+                    raise TraceError(f"{path}:{number}: cannot read '{line.strip()}'")
+                unscanned.add(fields[1])
                 continue
             try:
                 index = int(fields[0])
@@ -74,7 +86,7 @@ def read_plan(path):
             if index in plan:
                 raise TraceError(f"{path}:{number}: chain {index} planned twice")
             plan[index] = (clock, segments)
-    return plan
+    return plan, unscanned
 
 
 # NETLIST
@@ -89,7 +101,7 @@ class Netlist:
         self.clock_driver = {}    # net -> (kind, instance, input net)
         self.flops = {}           # instance -> (edge, clock net, output net, inverts)
         self.blocks = {}          # partition instance -> pins
-        self.other_flops = 0
+        self.other_flops = []     # flops without scan, by name
         self.clock_memo = {}
 
         for name, (direction, net) in design.ports.items():
@@ -118,7 +130,7 @@ class Netlist:
                 self.add_sink(pins["SI"][0], ("flop", instance))
                 continue
             if FLOP.match(cell):
-                self.other_flops += 1
+                self.other_flops.append(instance)
                 continue
             for pattern, kind, source, output in ((BUFFER, "buffer", "A", "Y"), (INVERTER, "inverter", "A", "Y"),
                                                   (LATCH, "latch", "D", "Q"), (CLOCK_GATE, "gate", "CLK", "GCLK")):
@@ -306,7 +318,7 @@ def main():
 
     try:
         partition = Partition(args.partition) if args.partition else None
-        plan = read_plan(args.plan)
+        plan, unscanned = read_plan(args.plan)
         if partition is None and any(segments for _, segments in plan.values()):
             raise TraceError(f"{args.plan} names partition chains: give --partition")
         netlist = Netlist(args.netlist, partition)
@@ -379,6 +391,13 @@ def main():
         for chain in sorted(partition.chains):
             if (instance, chain) not in used_segments:
                 faults.append((None, f"{instance}:{chain} on no chain"))
+    # Only the flops that the plan lists may have no scan, and each of them must be there.
+    plain = {register_name(instance) for instance in netlist.other_flops}
+    for instance in sorted(netlist.other_flops):
+        if register_name(instance) not in unscanned:
+            faults.append((None, f"flop {instance} has no scan and is not listed as unscanned"))
+    for name in sorted(unscanned - plain):
+        faults.append((None, f"listed unscanned flop {name} is not a flop without scan"))
     for index, text in faults:
         lines.append(f"fault {'-' if index is None else index} {text}")
 
@@ -388,7 +407,7 @@ def main():
     # REPORT
     longest = max(row[2] for row in rows)
     print(f"{netlist.top}: {len(rows)} chains, {len(netlist.flops)} scan flops, longest chain {longest} flops, "
-          f"{netlist.other_flops} flops without scan")
+          f"{len(netlist.other_flops)} flops without scan ({len(unscanned)} listed as unscanned)")
     print(f"{'chain':>5}  {'clock':<10} {'flops':>6}  {'inverted':<8}  {'falling':>7}  partition chains")
     for index, clock, flops, inverted, falling, segments in rows:
         listed = " ".join(f"{instance}:{chain}" for instance, chain in segments)
