@@ -117,6 +117,33 @@ class Model:
                 netlist.loads[net] = [load for load in netlist.loads.get(net, []) if load != (name, pin)]
 
 
+# NEW REGISTERS
+SCAN_TWIN = re.compile(r"DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$")
+
+
+def add_register(model, name, cell, pins, reference, places, drive=None):
+    """A register that the ECO adds, as the flow swaps every flop: the scan twin of the
+    synthesized cell (same edge and flavour, and its drive unless DRIVE is given), on the scan
+    enable of REFERENCE, placed beside REFERENCE and stitched into its chain just ahead of it,
+    so that its scan input takes the bit that REFERENCE took and REFERENCE's scan input takes
+    the new register's output."""
+    match = SCAN_TWIN.match(cell)
+    if not match:
+        raise SystemExit(f"eco: new register {name} is a {cell}, which has no scan twin")
+    edge, synthesized_drive, flavour = match.groups()
+    drive = drive or synthesized_drive
+    reference_cell, reference_pins = model.netlist.instances[reference]
+    if not reference_cell.startswith(f"SDF{edge}x") or "SI" not in reference_pins or "SE" not in reference_pins:
+        raise SystemExit(f"eco: new register {name} cannot join the chain at {reference} ({reference_cell})")
+    if reference_pins["CLK"] != pins["CLK"]:
+        raise SystemExit(f"eco: new register {name} is not on the clock net of {reference}")
+    model.add(name, f"SDF{edge}x{drive}_ASAP7_75t_{flavour}",
+              {**pins, "SE": reference_pins["SE"], "SI": reference_pins["SI"]})
+    model.connect(reference, "SI", pins["QN"])
+    places[name] = reference
+    print(f"eco: {name} stitched ahead of {reference}")
+
+
 def clock_gates(netlist, clock_net):
     """The clock gates on a register's clock path, nearest first, through buffers and inverters."""
     found, net, seen = [], clock_net, set()
@@ -198,10 +225,14 @@ def edit_port(model, synthesized):
     scan_inputs = scan_inputs_after(model.netlist, sync_n)
     model.remove(inverter)
     model.add("eco_rows_held_d", "INVx1_ASAP7_75t_R", {"A": empty_net, "Y": "eco_rows_held_next"})
-    model.add("rows_held$_DFF_P_", "DFFHQNx1_ASAP7_75t_R",
-              {"CLK": model.netlist.instances[sync][1]["CLK"], "D": "eco_rows_held_next", "QN": "eco_rows_held_n"})
+    places = {"eco_link_up_core": inverter, "eco_rows_held_d": inverter}
+    # rows_held starts the link level's path into the reframer, and its output now loads the
+    # synchronizer's scan input as well (about 3.4 fF). At that load the kit's SDFHx4 switches
+    # about 28 ps sooner than SDFHx1 at SS, which this path needs (-3.43 ps with SDFHx1).
+    add_register(model, "rows_held$_DFF_P_", "DFFHQNx1_ASAP7_75t_R",
+                 {"CLK": model.netlist.instances[sync][1]["CLK"], "D": "eco_rows_held_next", "QN": "eco_rows_held_n"},
+                 sync, places, drive="4")
     model.add("eco_link_up_core", "NAND2x2_ASAP7_75t_L", {"A": sync_n, "B": "eco_rows_held_n", "Y": link})
-    places = {"eco_link_up_core": inverter, "eco_rows_held_d": inverter, "rows_held$_DFF_P_": sync}
     # The scan chain leaves the synchronizer through the gates that now take the row FIFO's
     # state too: its scan inputs take the synchronizer's own output through a buffer instead.
     if not scan_inputs:
@@ -251,7 +282,7 @@ def edit_by_cones(model, synthesized, places):
     counter = [0]
     registers = {base(name) for name, (cell, pins) in target.instances.items() if "QN" in pins}
 
-    # new registers, on the clock net of a register that shares their clock
+    # new registers, on the clock net of a register that shares their clock, in its chain
     added = []
     for name, (cell, pins) in sorted(source.instances.items()):
         if "QN" not in pins or base(name) in registers:
@@ -259,8 +290,8 @@ def edit_by_cones(model, synthesized, places):
         peer = next(other for other, (_, other_pins) in sorted(source.instances.items())
                     if other_pins.get("CLK") == pins["CLK"] and base(other) in registers)
         reference = model.register(base(peer))
-        model.add(name, cell, {"CLK": target.instances[reference][1]["CLK"], "QN": f"eco_{len(added)}_qn"})
-        places[name] = reference
+        add_register(model, name, cell, {"CLK": target.instances[reference][1]["CLK"], "QN": f"eco_{len(added)}_qn"},
+                     reference, places)
         added.append(name)
 
     seeds = tuple(range(1, 13))
