@@ -15,7 +15,7 @@ SYNTH_HINTS_COMMAND = $(SYNTH_TOOL) $(TOOLS_DIR)/synth_hints.tcl
 
 # EQUIVALENCE AFTER THE ECO
 # The mended RTL (the ECO's copy) against its synthesis, which must equal the one that the
-# ECO round read, and against the level's final netlist after the ECO (P10, T13), into
+# ECO round read, and against the level's final netlist after the ECO (P11, T14), into
 # build/eco-eqcheck. The final netlist is proved against the RTL, not register by register
 # against the synthesis as in eqcheck-LEVEL: it keeps the released layout's clock gates,
 # and synthesis of the mended RTL makes four more in the partition, which leave registers
