@@ -104,13 +104,13 @@ eco-signoff: eco-signoff-src
 	signoff run signoff/loden_lsw_eco.toml -j $(SIGNOFF_THREADS_loden_lsw) --record --out build/eco-signoff/loden_lsw
 
 # HAND-OFF AND FLAT TIMING AFTER THE ECO
-# The rules of make/handoff.mk and make/flat.mk, run on the ECO's layouts (P10 and T13) into
+# The rules of make/handoff.mk and make/flat.mk, run on the ECO's layouts (P11 and T14) into
 # folders of their own; the hand-off timing is set against the ECO's sign-off runs.
 # make eco-handoff-manifest keeps the manifest of a clean tree in doc/handoff_manifest_eco.txt.
 ECO_LEVEL_MAKE = $(MAKE) BUILD_lsw_port=$(ECO_LAYOUT_DIR)/lsw_port BUILD_loden_lsw=$(ECO_LAYOUT_DIR)/loden_lsw \
 	PORT_VIEWS=$(ECO_PORT_VIEWS)
 ECO_HANDOFF_MAKE = $(ECO_LEVEL_MAKE) HANDOFF_DIR=$(ROOT)/build/eco-handoff HANDOFF_WORK=$(ROOT)/build/eco-handoff-work \
-	HANDOFF_LAYOUT_lsw_port=P10 HANDOFF_LAYOUT_loden_lsw=T13 HANDOFF_SIGNOFF=$(ROOT)/build/eco-signoff \
+	HANDOFF_LAYOUT_lsw_port=P11 HANDOFF_LAYOUT_loden_lsw=T14 HANDOFF_SIGNOFF=$(ROOT)/build/eco-signoff \
 	HANDOFF_TIMING_DIR=$(ROOT)/build/eco-handoff-timing/$(HANDOFF_PARASITICS) \
 	HANDOFF_MANIFEST_COPY=$(ROOT)/doc/handoff_manifest_eco.txt
 
@@ -121,7 +121,7 @@ eco-handoff eco-handoff-timing eco-handoff-manifest: eco-handoff%:
 eco-flat-timing:
 	$(ECO_LEVEL_MAKE) FLAT_DIR=$(ROOT)/build/eco-flat flat-timing
 
-# The idle power ratio and the scan shift of P10 and T13, by the released targets.
+# The idle power ratio and the scan shift of P11 and T14, by the released targets.
 .PHONY: eco-idle-power eco-scan-shift
 eco-idle-power:
 	$(ECO_LEVEL_MAKE) IDLE_POWER_DIR=$(ROOT)/build/eco-idle-power idle-power
