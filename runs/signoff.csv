@@ -66,16 +66,16 @@ lsw_port-eco,bench_nfc_rx_latency_ns,11.14
 lsw_port-eco,bench_nfc_tx_stop_ns,12.8
 lsw_port-eco,bench_port_gbps,197.84
 lsw_port-eco,bench_port_rx_gbps,198.25
-lsw_port-eco,cell_area_um2,14638
+lsw_port-eco,cell_area_um2,14638.3
 lsw_port-eco,core_area_um2,21298.5
 lsw_port-eco,die_area_um2,21947
 lsw_port-eco,excepted_endpoints,38468
 lsw_port-eco,exceptions,15
-lsw_port-eco,hold_slack_ns,0.010577
+lsw_port-eco,hold_slack_ns,0.010983
 lsw_port-eco,max_delays_ns,13.3
 lsw_port-eco,period_ns,0.7407
-lsw_port-eco,power_mw,91.8152
-lsw_port-eco,setup_slack_ns,0.023217
+lsw_port-eco,power_mw,91.8169
+lsw_port-eco,setup_slack_ns,0.036033
 lsw_port-eco,synth_cells,65989
-lsw_port-eco,timed_endpoints,90730
-lsw_port-eco,wire_length_um,674219
+lsw_port-eco,timed_endpoints,90734
+lsw_port-eco,wire_length_um,674226
