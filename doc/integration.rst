@@ -539,6 +539,11 @@ the ``hclk`` flops. Shift runs at 10 ns on every clock with ``scan_mode`` and
      - 13,045 flops (chains 0 to 6)
      - 130.46 us
 
+After ECO 1 (runs P11 and T14) the partition has 21,561 scan flops, with
+2,961 in core chain 3 and 9,720 in the lane chain (97.21 us a pattern), and
+the top 10,049 of its own, with 13,048 flops in chain 1 (130.49 us a pattern);
+the registers that the ECO adds are scan flops in the chains of their clocks.
+
 A pattern takes one shift of 10 ns per flop of the longest chain and one
 capture cycle, with the unload of each pattern overlapping the load of the
 next. The core chains of the partition hold 2,960 flops each, so its lane

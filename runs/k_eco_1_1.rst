@@ -585,3 +585,142 @@ extraction against the command's:
 The shift-mode rows and the top's output setup at FF stay unreconciled, as on
 P8 and T11.
 
+
+Third round: P11 and T14
+------------------------
+
+P10 and T13 left the registers that the ECO adds off every scan chain: the
+partition's ``rows_held`` and ``link_up_last``, and the spine's
+``u_ahb_regs.reset_edge`` and the two stages of ``u_hclk_level_sync``. The
+edit script had inserted them as plain flops (``DFFHQNx1``), and the chain
+tracer counted flops without scan but did not fail on them.
+
+The tracer now fails on any flop without scan that the level's chain plan in
+``tests/scan`` does not list as unscanned, and on a listed one that is not
+such a flop; each plan lists the two stages of each reset synchronizer
+(``d4b5169``). Run by hand on each final netlist:
+
+.. code-block:: text
+
+   P8:  lsw_port: 5 chains, 21559 scan flops, longest chain 9719 flops, 4 flops without scan (4 listed as unscanned)
+        trace PASS: 0 faults
+   T11: loden_lsw: 17 chains, 10046 scan flops, longest chain 13045 flops, 4 flops without scan (4 listed as unscanned)
+        trace PASS: 0 faults
+   P10: FAULT level: flop link_up_last$_DFF_P_ has no scan and is not listed as unscanned
+        FAULT level: flop rows_held$_DFF_P_ has no scan and is not listed as unscanned
+        trace FAIL: 2 faults
+   T13: FAULT level: flop \u_spine.u_ahb_regs.reset_edge$_DFF_P_ has no scan and is not listed as unscanned
+        FAULT level: flop \u_spine.u_hclk_level_sync.stage1$_DFF_P_ has no scan and is not listed as unscanned
+        FAULT level: flop \u_spine.u_hclk_level_sync.stage2$_DFF_P_ has no scan and is not listed as unscanned
+        trace FAIL: 3 faults
+   P8 with a plan that also lists u_lane_reset.stage3_n:
+        FAULT level: listed unscanned flop u_lane_reset.stage3_n is not a flop without scan
+        trace FAIL: 1 faults
+
+The third round starts again from P8 and T11. ``scripts/eco_patch.py``
+(``05e23d8``) now adds every new register as the flow's scan swap does, as the
+scan twin of the synthesized flop (``SDFH`` for ``DFFHQN``, same flavour), on
+the scan enable net of the register that it is placed beside, and stitches it
+into that register's chain just ahead of it: the new flop's scan input takes
+the net that fed the neighbour's, and the neighbour's scan input takes the new
+flop's output. The neighbour must be a scan flop of the same edge on the same
+clock net, or the script stops. Both flops then share a clock leaf and sit side
+by side, so the new link is a short path at zero skew.
+
+.. code-block:: text
+
+   eco: rows_held$_DFF_P_ stitched ahead of u_lane_to_core.stage2[1]$_DFF_P_        (partition chain 3, core_clk)
+   eco: link_up_last$_DFF_P_ stitched ahead of link_up_held$_DFF_P_                  (partition chain 4, lane_clk)
+   eco: u_spine.u_ahb_regs.reset_edge$_DFF_P_ stitched ahead of u_spine.hclk_ready$_DFF_P_            (top chain 16)
+   eco: u_spine.u_hclk_level_sync.stage1$_DFF_P_ stitched ahead of u_spine.core_ready_delay[0]$_DFF_P_ (top chain 1)
+   eco: u_spine.u_hclk_level_sync.stage2$_DFF_P_ stitched ahead of u_spine.core_ready_delay[0]$_DFF_P_ (top chain 1)
+
+The first partition round with ``SDFHx1`` for ``rows_held`` failed the flow
+gate: setup -3.43 ps (TNS -6.29 ps) at SS, from ``rows_held`` through the link
+gate ``eco_link_up_core`` to ``u_rx_core.u_reframer.drops[0]`` and
+``drops[1]``. The register's output now also drives the synchronizer's scan
+input, 3.44 fF in all, and its clock-to-output read 109.67 ps. In the kit's SS
+tables ``SDFHx1`` is only about 3 ps slower than ``DFFHQNx1`` at equal load,
+so the loss is the added pin and wire; ``SDFHx4`` switches about 28 ps sooner
+than ``SDFHx1`` at that load (``SDFHx2`` and ``SDFHx3`` are slower at loads
+under 6 fF). The script now gives ``rows_held`` the scan twin at drive 4, and
+the partition's flow gate reads +28.06 ps, the path no longer its worst. The
+other four new flops keep drive 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - endpoints differing before / after the edits
+     - cells added
+     - cells removed
+     - nets routed again
+     - router violations
+     - flow gate setup / hold
+   * - ``lsw_port`` (P11 from P8)
+     - 52 / 0 (16 x 64 states)
+     - 41
+     - 2
+     - 68
+     - 0
+     - +28.06 ps / +11.72 ps (P10 +15.76 / +11.26)
+   * - ``loden_lsw`` (T14 from T11, P11's views)
+     - 30 / 0 (16 x 64 states)
+     - 220 (149 copied or tapping, 3 registers, 68 repair buffers)
+     - 158
+     - 490
+     - 0
+     - +16.69 ps / +9.45 ps (T13 +16.67 / +9.45)
+
+The cells removed and renamed are the same as in the second round, so the
+frozen checks' except lists stand. Each round took about three minutes.
+
+Checks over P11 and T14:
+
+* Chain trace (by hand, then within ``make eco-scan-shift``): P11 "5 chains,
+  21561 scan flops, longest chain 9720 flops, 4 flops without scan (4 listed
+  as unscanned)", trace PASS; T14 "17 chains, 10049 scan flops, longest chain
+  13048 flops, 4 flops without scan (4 listed as unscanned)", trace PASS.
+* ``make eco-scan-shift`` (``bf0f928``): "scan chains: 22 passed, 0 failed".
+  Partition chain 3 holds 2,961 flops and chain 4 9,720; top chain 1 13,048,
+  chain 16 409; each top chain measured with its partition chains in order.
+* ``make eco-flat-timing`` (``bf0f928``): func/SS setup +16.69 ps, hold +21.39
+  ps; func/FF +170.64 / +9.45; shift/SS +48.39 / +21.39; shift/FF +389.05 /
+  +9.45; skew 48.19 ps at SS and 43.39 ps at FF over 104,386 registers,
+  insertion 565.72 to 613.91 ps at SS; "flat gate: PASS". The worst path at
+  SS is in the spine again (``g_output[1].u_arbiter.popped_last`` to
+  ``g_output[6].u_arbiter.stage_index[0]``); across partition pins at least
+  +23.77 ps setup and +44.01 ps hold, as on P10 and T13.
+* ``make eco-idle-power``: standard cells 47.231 mW busy and 7.772 mW idle in
+  the partition, 50.706 and 5.657 mW in the top, "idle power ratio 15.83 % with
+  8 partitions (limit 18 %): PASS".
+* ``make eco-eqcheck-LEVEL``: the mended RTL equals its synthesis and the final
+  netlist at both levels ("PASS, equivalent": lsw_port 34 s and 39 s,
+  loden_lsw 6 s and 28 s).
+* ``make eco-reset-paths`` on T14: 0 paths from ``hresetn`` and from
+  ``core_rst_n`` to output ports.
+* ``make eco-pictures``: ``runs/eco_lsw_port.png`` and ``runs/eco_loden_lsw.png``
+  mark the 41 and 220 added cells of P11 and T14.
+
+S27: ``signoff run signoff/lsw_port_eco.toml -j 4 --record --out
+build/eco-signoff/lsw_port`` on P11, with the tree as committed at ``05e23d8``.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 327 s
+           note: placement: frozen.except allows 2 changes
+   PASS  equiv        6 of 6 items passed, 1041 s
+   PASS  slack        42 of 42 items passed, 1262 s
+   PASS  drc          3 of 3 items passed, 2424 s
+   PASS  gatesim      24 of 24 items passed, 2530 s
+   PASS  mutants      2 of 2 items passed, 2872 s
+   SIGNOFF PASS lsw_port-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +36.0 ps at SS (S25 +23.2), now on ``u_lane_to_core.stage2[1]`` through
+the link gate to ``u_rx_core.u_reframer.drops[1]``; hold +11.0 ps at FF (S25
++10.6) on the scan path through ``eco_scan_link``; IR drop 0.413% on VDD and
+0.391% on VSS, clock pin slew 28.1 ps, payload 197.84 Gb/s, coverage 99.2% of
+lines and 97.8% of branches, 24 of 24 gate-level runs, mutants 27 of 30 and 18
+of 20 (90% each by the partition's own bench alone) with S25's survivors (14,
+18, 26; 94, 111); 41 cells added, 2 removed, 92 nets routed again in the frozen
+check's count.

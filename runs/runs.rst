@@ -507,6 +507,28 @@ named in the last column.
      - 100,836 (T11's, 220 added, 158 removed)
      - n/a
      - ``k_eco_1_1.rst``
+   * - P11
+     - ``lsw_port``
+     - ECO 1 on P8, third round, new flops on scan chains (41 cells added, 2 removed, 68 nets routed again)
+     - +28.06
+     - 0
+     - +11.72
+     - n/a
+     - 0
+     - 86,973 (P8's, 41 added, 2 removed)
+     - n/a
+     - ``k_eco_1_1.rst``
+   * - T14
+     - ``loden_lsw``
+     - ECO 1 on T11, third round, P11 views (220 cells added, 158 removed, 490 nets routed again)
+     - +16.69
+     - 0
+     - +9.45
+     - n/a
+     - 0
+     - 100,836 (T11's, 220 added, 158 removed)
+     - n/a
+     - ``k_eco_1_1.rst``
    * - S21
      - ``lsw_port``
      - whole sign-off of P9 after ECO 1, PASS (29 checks)
@@ -573,4 +595,14 @@ named in the last column.
      - 33,764 (synthesis)
      - 9,976
      - ``k_eco_1_1.rst``
-
+   * - S27
+     - ``lsw_port-eco``
+     - whole sign-off of P11 after ECO 1, PASS (29 checks)
+     - +36.0
+     - n/a
+     - +11.0
+     - n/a
+     - 0 (drc)
+     - 65,989 (synthesis)
+     - 14,638
+     - ``k_eco_1_1.rst``
