@@ -79,10 +79,11 @@ ECO 1 on release 1.1
 
 Four faults in the RTL of release 1.1 are mended at once, as RTL patches under
 ``eco/`` applied to a copy of the frozen RTL and as scripted edits of the
-released routed databases, which give the layouts P10 (``lsw_port``, from P8)
-and T13 (``loden_lsw``, from T11). ``runs/k_eco_1_1.rst`` gives each fault's
-cause and runs, and the first round of edits (P9, T12), which the second
-replaces.
+released routed databases, which give the layouts P11 (``lsw_port``, from P8)
+and T14 (``loden_lsw``, from T11). ``runs/k_eco_1_1.rst`` gives each fault's
+cause and runs, and the earlier rounds of edits (P9 and T12, P10 and T13),
+which P11 and T14 replace. Each register that the ECO adds is a scan flop,
+stitched into a chain of its own clock beside the register it is placed by.
 
 * ``WORD_BITS`` now reaches the partitions (``eco/0003``), and the interface
   specification allows 256 bits alone, the only width at which its rules hold.
@@ -108,16 +109,17 @@ replaces.
   receiver is aligned again; it covers the reset value of the ECO's lane-side
   link register.
 
-Both levels after the ECO are signed off: S25 on P10 (SIGNOFF PASS, 29 checks)
-and S26 on T13 (SIGNOFF PASS, its levels check reading S25). Flat timing over
-P10 and T13 meets every mode and corner (``make eco-flat-timing``), every scan
-chain of both levels shifts (``make eco-scan-shift``), the idle power ratio is
-15.83%, and the mended RTL is proved equal to each level's final netlist
-(``make eco-eqcheck-LEVEL``). The layouts are made by ``make eco-layout`` with
-the scripts of commit ``5621b06`` and signed off by ``make eco-signoff``
-(``signoff/LEVEL_eco.toml``, run names ``lsw_port-eco`` and ``loden_lsw-eco``).
-``make eco-handoff`` writes the hand-off views of P10 and T13 into
-``build/eco-handoff``; ``make handoff`` still writes those of P8 and T11.
+Both levels after the ECO are signed off: S27 on P11 (SIGNOFF PASS, 29 checks)
+and S28 on T14 (SIGNOFF PASS, its levels check reading S27). Flat timing over
+P11 and T14 meets every mode and corner (``make eco-flat-timing``), every scan
+chain of both levels shifts and only the reset synchronizer stages are without
+scan (``make eco-scan-shift``), the idle power ratio is 15.83%, and the mended
+RTL is proved equal to each level's final netlist (``make eco-eqcheck-LEVEL``).
+The layouts are made by ``make eco-layout`` with the scripts of commit
+``05e23d8`` and signed off by ``make eco-signoff`` (``signoff/LEVEL_eco.toml``,
+run names ``lsw_port-eco`` and ``loden_lsw-eco``). ``make eco-handoff`` writes
+the hand-off views of P11 and T14 into ``build/eco-handoff``; ``make handoff``
+still writes those of P8 and T11.
 These steps are not part of CI or of ``make signoff``, which still build and
 sign off the released RTL.
 
@@ -242,11 +244,9 @@ Design
   in four windows of two lanes while a row arrives every 3.456 core cycles, the
   ingress FIFO's marks assume a longest frame of 64 words, and the window rule
   differs from the specification's; no other width was tried.
-* The flops that the ECO adds (two in each partition, three in the spine) are
-  on no scan chain.
-* The partition's hold after the ECO is +10.6 ps (S25), on the scan path that
+* The partition's hold after the ECO is +11.0 ps (S27), on the scan path that
   the ECO gives chain 3 from the link synchronizer to the next scan flop
-  through one buffer (S23 on P9: +16.3 ps).
+  through one buffer.
 * By the top's own bench alone, without the ECO's extra runs, the top's
   mutants figure after the ECO is 83.3%, since survivor 19 is caught only by
   the extra run ``lane_reset_link``. The sign-off command counts only the
@@ -263,9 +263,10 @@ Design
   T10). Both figures count against the capacity less the 25% held back for
   detailed routing; every overflowing gcell edge still has free tracks after
   each route (``make congestion``).
-* The scan chains are unbalanced: the partition's lane chain holds 9,719 flops
-  against 2,960 in each core chain, so its shift time is set by one chain. The
-  two stages of each reset synchronizer have no scan.
+* The scan chains are unbalanced: the partition's lane chain holds 9,720 flops
+  on P11 against 2,960 or 2,961 in each core chain (9,719 and 2,960 on P8), so
+  its shift time is set by one chain. The two stages of each reset
+  synchronizer have no scan.
 * The transmit loss bound of a lane reset (95 blocks) is checked by the bench
   but not driven near its worst case.
 * The sign-off command's drc check draws the deck on a sample of each level's

@@ -724,3 +724,57 @@ lines and 97.8% of branches, 24 of 24 gate-level runs, mutants 27 of 30 and 18
 of 20 (90% each by the partition's own bench alone) with S25's survivors (14,
 18, 26; 94, 111); 41 cells added, 2 removed, 92 nets routed again in the frozen
 check's count.
+
+S28: ``signoff run signoff/loden_lsw_eco.toml -j 8 --record --out
+build/eco-signoff/loden_lsw`` on T14 at ``5da9011``, its levels check reading
+S27.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 371 s
+           note: placement: frozen.except allows 174 changes
+   PASS  equiv        6 of 6 items passed, 717 s
+   PASS  slack        42 of 42 items passed, 841 s
+   PASS  bench        24 of 24 items passed, 916 s
+   PASS  gatesim      24 of 24 items passed, 1054 s
+   PASS  mutants      2 of 2 items passed, 3492 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   PASS  sdc          29 of 29 items passed, 5004 s
+   PASS  drc          3 of 3 items passed, 5843 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS loden_lsw-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +21.2 ps at SS on ``u_spine.u_counters.rx_frame[5]`` to a port counter,
+as in S26; hold +10.1 ps at FF, on a spine scan path
+(``g_output[5].u_out_station.egr_data[122]`` to the scan input of
+``g_output[4].u_out_station.egr_data[244]``); IR drop 2.17% on VDD and 2.01% on
+VSS, clock pin slew 35.6 ps, payload 197.53 Gb/s, coverage 99.3% of lines and
+98.4% of branches (99.1% and 98.2% by the top's own bench alone), 24 of 24
+gate-level runs, equivalence of all 10,053 registers, 4,322 outputs and 6,520
+macro inputs, mutants 26 of 30 and controls 17 of 20 with S26's survivors (4,
+13, 15, 22; 100, 105, 107); 236 cells added and 174 removed against T11 in the
+frozen check's count, 500 nets routed again. By the top's own bench alone the
+mutants figure is 83.3%, as in S26; no release run of the ECO was made.
+
+``make eco-handoff`` wrote the 27 hand-off files of P11 and T14.
+``make eco-handoff-timing`` (``b19e28d``) read each of the 8 SS and FF files
+with only the hand-off netlist, views and SPEF: all 8 reports equal those of
+the project's own constraints in the same session, line for line but the line
+that names the SDC. Against S27 and S28 (hand-off less sign-off, ps) the func
+figures differ as before, the flow's extraction against the command's:
+
+.. code-block:: text
+
+   lsw_port_func_slow    setup   28.29  36.03   -7.74   (P10 against S25: -7.20)
+   lsw_port_func_fast    hold    11.65  10.98   +0.67   (+0.61)
+   loden_lsw_func_slow   setup   16.79  21.18   -4.39   (T13 against S26: -4.37)
+   loden_lsw_func_fast   hold     9.45  10.08   -0.63   (-0.63)
+   loden_lsw_func_fast   output_setup  973.69  814.17  +159.52   (+160.40)
+   handoff-timing: 8 of 8 sessions read; 39 figures differ from the reference by over 1 ps
+
+The shift-mode rows and the top's output setup at FF stay unreconciled, as on
+P8 and T11.
+
+CI: ``bash .ci/run`` from a fresh clone of ``5da9011`` with an empty home
+folder, "22 passed, 0 failed" in about 2,066 s.

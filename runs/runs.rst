@@ -606,3 +606,14 @@ named in the last column.
      - 65,989 (synthesis)
      - 14,638
      - ``k_eco_1_1.rst``
+   * - S28
+     - ``loden_lsw-eco``
+     - whole sign-off of T14 after ECO 1, levels reading S27, PASS (30 checks; mutants 26 of 30)
+     - +21.2
+     - n/a
+     - +10.1
+     - n/a
+     - 0 (drc)
+     - 33,764 (synthesis)
+     - 9,976
+     - ``k_eco_1_1.rst``

@@ -22,7 +22,7 @@ loden_lsw-eco,bench_busy_start_ns,869.6
 loden_lsw-eco,bench_idle_end_ns,3403.5
 loden_lsw-eco,bench_idle_start_ns,3003.5
 loden_lsw-eco,bench_port_gbps,197.53
-loden_lsw-eco,cell_area_um2,9975.5
+loden_lsw-eco,cell_area_um2,9975.72
 loden_lsw-eco,core_area_um2,275301
 loden_lsw-eco,die_area_um2,277766
 loden_lsw-eco,excepted_endpoints,15658
@@ -30,10 +30,10 @@ loden_lsw-eco,exceptions,20
 loden_lsw-eco,hold_slack_ns,0.010077
 loden_lsw-eco,max_delays_ns,16.633
 loden_lsw-eco,period_ns,0.7407
-loden_lsw-eco,power_mw,757.368
-loden_lsw-eco,setup_slack_ns,0.021173
+loden_lsw-eco,power_mw,757.381
+loden_lsw-eco,setup_slack_ns,0.021182
 loden_lsw-eco,synth_cells,33764
-loden_lsw-eco,timed_endpoints,62272
+loden_lsw-eco,timed_endpoints,62278
 loden_lsw-eco,wire_length_um,1.48741e+06
 lsw_port,bench_busy_end_ns,3124.7
 lsw_port,bench_busy_start_ns,395.5
