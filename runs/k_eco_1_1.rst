@@ -759,9 +759,10 @@ mutants figure is 83.3%, as in S26; no release run of the ECO was made.
 
 ``make eco-handoff`` wrote the 27 hand-off files of P11 and T14.
 ``make eco-handoff-timing`` (``b19e28d``) read each of the 8 SS and FF files
-with only the hand-off netlist, views and SPEF: all 8 reports equal those of
-the project's own constraints in the same session, line for line but the line
-that names the SDC. Against S27 and S28 (hand-off less sign-off, ps) the func
+with only the hand-off netlist, views and SPEF, and its own comparison
+(``scripts/handoff_timing.py``) found every figure of all 8 equal to the
+project's own constraints in the same session (it fails on any that differs).
+Against S27 and S28 (hand-off less sign-off, ps) the func
 figures differ as before, the flow's extraction against the command's:
 
 .. code-block:: text
